@@ -1,6 +1,6 @@
 // Dunnock-PWL top: input, output, registers, AXI target and the solver lanes
 module dunnock_pwl #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
