@@ -134,8 +134,8 @@ module pwl_recip #(
   logic [22:0] stage_fraction [1:7];
   logic [7:0] stage_exponent [1:7];
   logic [1:0] stage_kind [1:7];
-  logic stage_exact [1:7];
-  logic stage_sign [1:7];
+  logic [7:1] stage_exact;
+  logic [7:1] stage_sign;
   logic [TAG_WIDTH-1:0] stage_tag [1:7];
 
   assign stage_sum[1] = start_sum;
