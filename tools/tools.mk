@@ -7,6 +7,7 @@ SIM := poppy
 
 # Four-state simulation of the testbench, for the test rules
 BENCH_FOUR_STATE := $(SIM) sim --timescale 1ns/1ps --threads 4
+NETSIM_FOUR_STATE := $(SIM) sim -nospecify --timescale 1ns/1ps --threads 4
 
 SYNTH_THREADS ?= 8
 EQUIV_THREADS ?= 4
