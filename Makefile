@@ -101,14 +101,7 @@ signoff-early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml -j 4 --early $(SYNTH_NETLIST) --out build/signoff-early
 
 # Layout and tests
-ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
-else
-$(info note: flow/flow.mk is not written yet, so there are no layout targets)
-endif
 
-ifneq ($(wildcard tests/tests.mk),)
 include tests/tests.mk
-else
-$(info note: tests/tests.mk is not written yet, so there are no test targets)
-endif
+include tests/netlist.mk
