@@ -61,6 +61,19 @@ module pwl_axi (
   logic        write_address_full_next;
   logic        write_data_full_next;
   logic        read_address_full_next;
+  logic        awready_register;
+  logic        wready_register;
+  logic        arready_register;
+  logic        bvalid_register;
+  logic        rvalid_register;
+
+  // Each handshake output is also held low by the target's own reset, because its register
+  // clears only at the edge where the reset first acts, and a transfer at that edge would be lost.
+  assign axi_awready = awready_register && !areset;
+  assign axi_wready  = wready_register && !areset;
+  assign axi_arready = arready_register && !areset;
+  assign axi_bvalid  = bvalid_register && !areset;
+  assign axi_rvalid  = rvalid_register && !areset;
 
   // All core-side inputs here are clk registers, held for at least two core cycles, and are
   // sampled as synchronous single-cycle paths.
@@ -83,17 +96,17 @@ module pwl_axi (
       write_address_full <= 1'b0;
       write_data_full    <= 1'b0;
       read_address_full  <= 1'b0;
-      axi_awready        <= 1'b0;
-      axi_wready         <= 1'b0;
-      axi_arready        <= 1'b0;
+      awready_register   <= 1'b0;
+      wready_register    <= 1'b0;
+      arready_register   <= 1'b0;
     end else begin
       core_up            <= !core_early && (core_up || !core_busy);
       write_address_full <= write_address_full_next;
       write_data_full    <= write_data_full_next;
       read_address_full  <= read_address_full_next;
-      axi_awready        <= open && !write_address_full_next;
-      axi_wready         <= open && !write_data_full_next;
-      axi_arready        <= open && !read_address_full_next;
+      awready_register   <= open && !write_address_full_next;
+      wready_register    <= open && !write_data_full_next;
+      arready_register   <= open && !read_address_full_next;
     end
   end
 
@@ -131,25 +144,25 @@ module pwl_axi (
   // responses
   always_ff @(posedge aclk) begin
     if (areset) begin
-      axi_bvalid <= 1'b0;
-      axi_bresp  <= OKAY;
-      axi_rvalid <= 1'b0;
-      axi_rresp  <= OKAY;
-      axi_rdata  <= '0;
+      bvalid_register <= 1'b0;
+      axi_bresp       <= OKAY;
+      rvalid_register <= 1'b0;
+      axi_rresp       <= OKAY;
+      axi_rdata       <= '0;
     end else begin
       if (finish && request_write) begin
-        axi_bvalid <= 1'b1;
-        axi_bresp  <= refused ? SLVERR : OKAY;
+        bvalid_register <= 1'b1;
+        axi_bresp       <= refused ? SLVERR : OKAY;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        bvalid_register <= 1'b0;
       end
 
       if (finish && !request_write) begin
-        axi_rvalid <= 1'b1;
-        axi_rresp  <= refused ? SLVERR : OKAY;
-        axi_rdata  <= core_early ? '0 : core_read_data;
+        rvalid_register <= 1'b1;
+        axi_rresp       <= refused ? SLVERR : OKAY;
+        axi_rdata       <= core_early ? '0 : core_read_data;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        rvalid_register <= 1'b0;
       end
     end
   end

@@ -24,6 +24,11 @@ module pwl_output #(
   logic [247:0]     beat;
   logic [247:0]     beat_register;
   logic             load;
+  logic             valid_register;
+
+  // The reset also holds east_valid low directly, so that no beat leaves at the edge where the
+  // reset first acts.
+  assign east_valid = valid_register && !rst;
 
   // lowest pending lane left in the pass
   assign candidates = (send_start ? {LANES{1'b1}} : pass_lanes) & lane_pending;
@@ -40,7 +45,7 @@ module pwl_output #(
     end
   end
 
-  assign load       = (|candidates) && (!east_valid || east_ready);
+  assign load       = !rst && (|candidates) && (!east_valid || east_ready);
   assign lane_taken = load ? select : '0;
 
   // beat of the selected lane, with its lane number
@@ -55,7 +60,7 @@ module pwl_output #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_lanes <= '0;
-      east_valid <= 1'b0;
+      valid_register <= 1'b0;
     end else begin
       if (load)
         pass_lanes <= later_lanes;
@@ -65,9 +70,9 @@ module pwl_output #(
         pass_lanes <= '0;
 
       if (load)
-        east_valid <= 1'b1;
+        valid_register <= 1'b1;
       else if (east_ready)
-        east_valid <= 1'b0;
+        valid_register <= 1'b0;
     end
   end
 
