@@ -8,12 +8,13 @@ hazards) and reported only faults that they could show. Findings R1 to R9 come
 from that review. A second review of the completed plan found S1 to S4. The
 specification and the interface document carry the fixes below.
 
-Each finding needs a test or a run. Until it exists, the last column names the
-planned one.
+The last column names the tests and runs that cover each finding. The
+testbench runs are those of the top-level testbench (``make bench``, one run
+each), and the unit testbenches are in ``tests/unit``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 33 8 28 26
 
    * - Id
      - Failing case
@@ -27,12 +28,19 @@ planned one.
        an answer that does not come, so ``axi_rvalid`` or ``axi_bvalid`` stays
        low.
      - high
-     - The core reset is sequenced. The target sees an early tap, the core
-       registers enter reset two core cycles later, accesses inside the core
-       answer SLVERR, and the target accepts again only after it has sampled the
-       core out of reset.
-     - planned: core reset alone in mid-traffic with AXI reads and writes at the
-       reset edge, then an access in the first cycle after the reset ends
+     - The core reset is sequenced. The target and both port units take an
+       early tap, the rest of the core enters reset two core cycles later, an
+       access inside the core answers SLVERR, an access still in the target
+       waits, and the target accepts again only after it has sampled the core
+       out of reset.
+     - Run ``core_reset`` (a reset in mid-step with a read, a register write
+       and a table write at its edge, accesses in the first ``aclk`` cycle
+       after it, a write waiting in the target through a second reset, and a
+       strobe on the first edge after the reset that can take one). The unit
+       testbench ``tests/unit/shared`` checks the SLVERR, the waiting write
+       and the first handshake in the second ``aclk`` cycle after the target
+       sees the core out of reset. ``scripts/reset_sim.tcl`` finds no control
+       output unknown after reset in the routed netlist.
    * - R2
      - AXI reset alone while a table write waits behind a lane's 18 segment
        reads. ``aresetn`` clears the target's request state, and the first read
@@ -42,8 +50,12 @@ planned one.
      - The record of an access handed to the core lives on the core side under
        ``rst_n`` alone. After ``aresetn`` the target keeps its readies low until
        the core reports nothing pending.
-     - planned: AXI reset alone with a table write pending behind lane reads,
-       then a read-back in the first ``aclk`` cycle after the reset ends
+     - Run ``axi_reset`` (the upper half of a segment-table write reaches the
+       core as lane 0 reads its segment table, then read-backs from the first
+       ``aclk`` cycle after the reset). ``tests/unit/shared`` checks that the
+       core completes the write, that its response is dropped and that the
+       read is taken no earlier than the second ``aclk`` cycle after the core
+       reports nothing pending.
    * - R3
      - Strobes every 1,150 cycles. Lanes 1 to 3 of step N are loaded into the
        east register in cycles 1,150 to 1,152, after strobe N + 1 has moved the
@@ -51,8 +63,8 @@ planned one.
      - medium
      - Each lane's result register takes the step number at the strobe, and the
        beat sequencer counts from its own step's strobe.
-     - planned: workload run checking the step number and lane of every beat at
-       full rate
+     - Run ``workload``, which checks the data, lane, step number and accept
+       edge of every beat over 36 steps at a 1,150-cycle strobe interval.
    * - R4
      - A core reset clears both the start-segment register and the segment
        state, and nothing copies the host's later write into the lanes. A port
@@ -61,8 +73,9 @@ planned one.
      - medium
      - A core reset sets ``START_LOAD``, the host can set it too, and each port
        takes its ``START_SEGMENT`` value at the next accepted strobe.
-     - planned: ports started mid-table after a core reset, with the first step
-       compared against the model
+     - Run ``start_segments`` (start segments written after a core reset and
+       on a host request, each step compared with the model) and run
+       ``core_reset``.
    * - R5
      - A +inf input voltage or a zero pivot gives infinite or NaN currents, and
        the walk of one segment a solve is still committed, so the next clean
@@ -71,28 +84,34 @@ planned one.
      - A pivot error or any non-finite input or current ends the loop, the beat
        is sent with ERROR, and all segment indices return to their values at the
        strobe.
-     - planned: a +inf voltage step and a zero pivot step, each followed by a
-       clean step that must match the model
+     - Run ``error_steps`` (infinite and NaN voltages, zero and negative pivots
+       after segment moves, each followed by clean steps compared with the
+       model) and the errors vectors of the lane testbench
+       (``tests/unit/lane``).
    * - R6
      - With ``LANES`` at 2, 3 or 5, four chains a stripe no longer match
        ``scan_in[16:0]``, and the fixed-width macro fields leave a logic field
        86% full at 3 lanes (172% at 2) or stripes without channels at 5.
      - medium
      - 16 ``clk`` chains and one ``aclk`` chain whatever the ``LANES``. Each
-       field's macro grid is derived from ``LANES`` and the outline, and a new
-       ``LANES`` is taken only after its floorplan closes at 62%.
-     - planned: the floorplan and scan target check in CI (chain count, macro
-       legality, utilization), and a trial floorplan run for the chosen
-       ``LANES``
+       field's macro grid is derived from ``LANES`` and the outline. At
+       ``LANES`` = 3 the fields are three rows of two pairs, and the cells also
+       use the channels between the macro rows (52% of the rows at 62%
+       utilization).
+     - ``LANES`` = 3, with its floorplan placed and routed by the layout flow
+       (the ``LANES`` = 3 layout run in runs/). ``scripts/check_floorplan.tcl``
+       checks utilization, macro fields and orientation, pin sides and the
+       16 + 1 chains in CI, and ``scripts/scan_shift.tcl`` shifts through all
+       17 chains of the routed netlist.
    * - R7
      - The segment state holds 6 x 256 bits of entries plus the indices, more
        than its 2,000-instance budget, and the twelve FP32 compares need about
        1,000 cells, so a lane is nearer 21,500 instances than 20,000.
      - medium
-     - Unit figures corrected and marked as estimates, to be replaced by the
-       counts of the first synthesis, which set ``LANES``.
-     - planned: first synthesis, with the cell count of each unit in the run
-       table
+     - Unit figures marked as estimates and replaced by the counts of the first
+       synthesis, which set ``LANES``.
+     - The synth-1 (``LANES`` = 4) and synth-2 (``LANES`` = 3) run records in
+       runs/, with the cell count of each unit. A lane is about 23,100 cells.
    * - R8
      - An upper-half table write with ``axi_wstrb`` = 4'b1100 stores all 64
        bits, with bytes that the master marked invalid and a staged half that may
@@ -101,16 +120,17 @@ planned one.
      - Table writes need ``axi_wstrb`` = 4'hF and a staged lower half of the
        same word, or they answer SLVERR and write nothing. Registers honour
        byte strobes.
-     - planned: AXI error cases (partial strobe, mismatched halves, unmapped
-       address)
+     - Run ``axi_errors`` (every partial strobe on both halves in each channel
+       order, halves of another word and lane, unmapped addresses, read-only
+       registers, lanes beyond ``LANES``) and ``tests/unit/shared``.
    * - R9
      - The plan had the datapath crossing the macro fields on M5 to M7, but M5
        and M7 run north-south, so only M6 can carry it over the macros.
      - low
      - The crossing uses M6 over the macros and M4 in the channels, and its
-       track need is derived (about 610 of 975 horizontal tracks a stripe).
-     - planned: global-route congestion map of the first placement, kept with
-       its run record
+       track need is derived (about 640 of 889 horizontal tracks a lane at
+       ``LANES`` = 3).
+     - The global route of the ``LANES`` = 3 layout run in runs/.
    * - S1
      - The result register overwritten before its beat left. Results were
        written when each lane finished. A lane that converges in one solve
@@ -122,9 +142,10 @@ planned one.
      - Every lane writes its result register at the fixed edge s + 1140. A
        result still pending then is dropped and counted in ``DROP_COUNT``, and
        the output pass starts at s + 1149.
-     - planned: ``east_ready`` held low across the next step's result write,
-       checking which lanes drop, ``DROP_COUNT`` and the latency of the
-       following steps
+     - Runs ``east_stall`` (the same long stall over steps of one and of five
+       solves) and ``backpressure`` (short waits lose nothing, and passes that
+       wait across the next result write). ``tests/unit/shared`` checks the
+       drops and ``DROP_COUNT``.
    * - S2
      - The undefined outcome at the end of the loop. A port that alternates
        between two segments still wants to move after the fifth solve. The plan
@@ -135,9 +156,11 @@ planned one.
      - medium
      - After the fifth solve no port moves and the result is flagged
        NOT_CONVERGED with the fifth solve's currents and segments. A held port
-       never causes a re-solve and sets HELD.
-     - planned: an oscillating port and a port held at segment 31, compared with
-       the model over the step and the one after it
+       never causes a re-solve and sets HELD for the rest of the step.
+     - Run ``segment_limits`` (steps that do not converge, ports held at both
+       table ends, HELD from an earlier check only and before an error, each
+       compared with the model over the step and the next) and the limits
+       vectors of ``tests/unit/lane``.
    * - S3
      - The ``clk``/``aclk`` pin skew. Paths between the two clocks are
        single-cycle paths with hold checked at the same edge, and nothing
@@ -149,8 +172,9 @@ planned one.
      - The constraints add 30 ps of uncertainty to setup and hold on all paths
        between ``clk`` and ``aclk``, and the integration notes allow at most
        30 ps of skew between the two pins.
-     - planned: sign-off timing in ``func`` at both corners, with the paths
-       between ``clk`` and ``aclk`` reported against the added uncertainty
+     - ``constraints/func.sdc`` (56 ps setup and 38 ps hold uncertainty between
+       ``clk`` and ``aclk``), so every timing run of the layout flow checks
+       these paths at both corners.
    * - S4
      - The undefined error beat. A zero pivot in the third solve ends the loop
        and restores the segments, but the plan left the beat's currents, segment
@@ -159,6 +183,9 @@ planned one.
        an error beat.
      - medium
      - An ERROR result carries all currents +0, the segments as at the strobe
-       and the failing solve's number, with HELD and NOT_CONVERGED clear.
-     - planned: zero pivots in solve 1 and in solve 3 and a NaN segment offset,
-       each beat compared with the model
+       and the failing solve's number. NOT_CONVERGED is clear, and HELD tells
+       whether an earlier check of the step held a port.
+     - Run ``error_steps`` (non-finite voltages in solve 1, zero and negative
+       pivots after segment moves, each beat compared with the model) and the
+       errors vectors of ``tests/unit/lane``. A zero pivot in solve 1 and a NaN
+       table entry are not yet covered.

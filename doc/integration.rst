@@ -5,13 +5,15 @@ Dunnock-PWL is a hard block of the simulator die, placed eight times beside the
 network-solution tiles. Each copy takes voltage beats from the network tile on
 its west edge and sends results to the next network tile across a channel on its
 east edge. The host reaches it over AXI4-Lite on the north edge. The block is
-closed flat on ASAP7 and signed off at the slow corner (SS, 0.63 V, 100 C),
-where it runs at 1.15 GHz, and at the fast corner (FF, 0.77 V, 0 C). Its signals
+closed flat on ASAP7 for 1.15 GHz and is signed off at the slow corner (SS,
+0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C). Until the run records
+show a sign-off pass, the views are those of the best routed layout. Its signals
 route on M1 to M7, and M8 and M9 carry its power, so the die routes nothing over
 it.
 
-The outline derived in the specification is an estimate until the first
-synthesis, and the LEF handed over is the reference.
+The block has three solver lanes and 24 table macros. Its outline is 265.09 x
+177.39 um, as the layout flow derives it in the specification (Floorplan), and
+the LEF handed over is the reference.
 
 Views
 -----
@@ -138,28 +140,46 @@ In ``shift`` the tester drives ``clk`` and ``aclk`` at 100 MHz. The scan ports
 are on the middle of the south edge. No chain crosses a clock domain and the
 block has no lockup latches, because the cell list has no latches. If the die
 joins the ``aclk`` chain to a ``clk`` chain, it must add a lockup element
-between them. The synchronizer stages are not in any chain. The chain lengths
-come with the netlist.
+between them. The synchronizer stages are not in any chain. The ``clk`` chains
+hold 1,193 or 1,194 flops each and the ``aclk`` chain 173, so a load takes
+about 12 us at 100 MHz. The netlist handed over is the reference for the
+order.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9 straps.
-The die feeds each rail from bumps on a 40 um pitch over the block, and the
-block's sign-off feed points are the M9 straps under those bumps. The bump
-positions must therefore match the strap positions of the LEF.
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9 straps
+(1.5 um wide, a pair every 5 um). The die feeds each rail from bumps on a 40 um
+pitch over the block, and the block's sign-off feed points are the M9 straps
+under those bumps. The layout flow assumes 16 um bumps centred as below, from
+the lower-left corner of the outline, with i from 0 to 6 and j from 0 to 3.
+The die's bump map must match them, or the block's drop must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 4.58 + 40i
+     - 38.70 + 40j
+   * - ``VSS``
+     - 22.08 + 40i
+     - 18.70 + 40j
 
 The block's static drop, from those feed points to any cell or macro pin, is
 held within 3% of the supply on each rail. The block uses the whole 3% of the
 block requirements as its own share. The drop in the bumps, the package and any
 die metal above the feed points adds to it, so the die's budget must be set with
-the block's 3% on top. The measured figure is entered in the run table
-once a routed run exists.
+the block's 3% on top. The measured figure goes into the run records of the
+routed layout.
 
 SRAM model
 ----------
 
-The 32 table macros are ``fakeram_256x64``, an abstract model. Its Liberty is
+The 24 table macros are ``fakeram_256x64``, an abstract model. Its Liberty is
 typical only and is used at all corners (218 ps clock to output, 50 ps setup and
 hold), its LEF obstructs M1 to M4, and it has no layout. For IR analysis each
 macro is taken as 5 mW. The figures that depend on the macros are therefore

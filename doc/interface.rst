@@ -318,30 +318,39 @@ The specification defines the currents, segments, count and flags of a
 result, ERROR results included.
 
 At edge s + 1140 all lanes write their result registers. The output sequencer
-starts a pass at edge s + 1149 and walks the lanes from 0 to ``LANES`` - 1. It
-loads a lane whose result register holds a result that has not yet been loaded,
-when the east register is empty or its beat leaves at that edge, and skips a
-lane with no such result. When ``east_ready`` stays high, lane L's beat is
-therefore presented in step cycle 1149 + L and leaves at edge s + 1150 + L. Its
-latency, less its place L in the order, is 1,150 cycles.
+starts a pass at edge s + 1149 with lane 0 and walks the lanes in order to
+``LANES`` - 1. At each edge it loads the next lane of the pass whose result
+register holds a result that has not yet been loaded, provided the east
+register is empty or its beat leaves at that edge. A lane without such a result
+costs no cycle. Every lane writes a result in every step, so when ``east_ready``
+stays high, lane L's beat is presented in step cycle 1149 + L and leaves at
+edge s + 1150 + L. Its latency, less its place L in the order, is 1,150 cycles.
 
-When ``east_ready`` is low the beats wait. A pass that has not finished when the
-next one starts at s' + 1149, where s' is the next step's edge s, is abandoned,
-and the new pass starts again at lane 0.
+When ``east_ready`` is low the beats wait. A beat that is in the east register
+stays there, however long ``east_ready`` stays low.
 
 Drops
 ~~~~~
 
 If a lane's result register still holds a result that has not been loaded into
-the east register when the lane writes its next result at s' + 1140, the old
-result is dropped and ``DROP_COUNT`` counts it. A result that is loaded into the
-east register at that same edge is sent, not dropped. A beat that is already in
-the east register is not dropped, however long ``east_ready`` stays low.
+the east register when the lane writes its next result at s' + 1140, where s'
+is the next step's edge s, the old result is dropped and ``DROP_COUNT`` counts
+it. A result that is loaded into the east register at that same edge is sent,
+not dropped.
 
-Under backpressure the old pass may still be running at s' + 1140. It then
-reaches lanes that already hold the new step's results and sends them, so the
-beats of one step can leave out of lane order. Each beat carries its lane and
-step number.
+A pass that is still waiting on backpressure at s' + 1140 goes on. As the east
+register frees, it loads the lanes it had not yet reached, which now hold the
+new step's results. The next pass starts at lane 0 at s' + 1149 and loads only
+the lanes whose results have not been loaded, so the beats of one step can leave
+out of lane order under long backpressure. Each beat carries its lane and step
+number.
+
+For example, with three lanes, let ``east_ready`` be low from edge s + 1149,
+with lane 0's beat in the east register, until it is high again at edge
+s' + 1143. Lanes 1 and 2 drop their step s results at s' + 1140. Lane 0's old
+beat leaves at s' + 1143, and the old pass loads lane 1's new result at that
+edge and lane 2's at s' + 1144. The pass of step s' loads lane 0 at s' + 1149.
+The beats of step s' therefore leave in the order lane 1, lane 2, lane 0.
 
 AXI4-Lite target
 ----------------
@@ -350,16 +359,18 @@ The target is AXI4-Lite on ``aclk`` with 20-bit addresses and 32-bit data. It
 has no protection ports. Address bits 1:0 are ignored. The responses are OKAY
 (2'b00) and SLVERR (2'b10). A read that answers SLVERR returns 0.
 
-The target has one holding register for each of the AW, W and AR channels, and
-each channel's ready is high while its holding register is empty and the target
-is accepting (see Resets). A holding register empties when the response of its
-access has been taken. AW and W may arrive in either order or together.
+The target has a one-entry slot for each of the AW, W and AR channels. A
+channel's ready is high while its slot is empty and the target is accepting
+(see Resets). A slot empties when its access is handed to the core. AW and W
+may arrive in either order or together.
 
-The target performs one access at a time. An access starts when its request is
-complete (AW and W for a write, AR for a read) and no other access is running,
-and it runs until its response has been taken. When a complete write and a read
-are both waiting, the write starts first. Response latency is not fixed, but a
-response is presented within 1,150 ``clk`` cycles of the access starting.
+The target performs one access at a time. An access is handed to the core when
+its request is complete (AW and W for a write, AR for a read), no other access
+is running and no response is waiting to be taken. When a complete write and a
+read are both waiting, the write goes first. Because the slots empty at the
+hand-over, one more write and one more read can be accepted while an access
+runs. Response latency is not fixed, but a response is presented within 1,150
+``clk`` cycles of the hand-over.
 
 Registers
 ~~~~~~~~~
@@ -376,7 +387,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x50574C04
+     - 0x50574C03
      - 0x50574C00 + ``LANES``
    * - 0x004
      - ``CONTROL``
@@ -425,18 +436,21 @@ write with no strobe bit set changes nothing and answers OKAY. The reset values
 are those after a core reset, which is the only reset the registers see.
 
 ``START_LOAD`` reads 1 while a start-segment load is pending. Writing 1 requests
-a load at the next accepted strobe, and writing 0 has no effect. A core reset
-sets it. A strobe accepted at edge s loads the start segments if ``START_LOAD``
-was 1 before that edge, and clears it at the same edge. The load copies the
-``START_SEGMENT`` values held in step cycle 0 into all ports of all lanes.
+a load, and writing 0 has no effect. A core reset sets it. A strobe accepted at
+edge s loads the start segments if ``START_LOAD`` is 1 in step cycle 0, and
+``START_LOAD`` is cleared at edge s + 1. The load copies the ``START_SEGMENT``
+values held in step cycle 0 into all ports of all lanes.
 
 Writing 1 to ``CLEAR_COUNTERS`` clears the four 16-bit counters. It reads 0 and
 does not clear ``STEP_COUNT``.
 
 The four event counters are 16 bits wide in bits 15:0 and saturate at 0xFFFF.
 When several lanes give an event at one edge, the counter adds their number.
-``OVERRUN_COUNT`` counts at the ignored strobe, ``STALE_COUNT`` at edge s, and
-``DROP_COUNT`` and ``ERROR_COUNT`` at edge s + 1140.
+``OVERRUN_COUNT`` counts each ignored strobe, ``STALE_COUNT`` the lanes flagged
+STALE at edge s, and ``DROP_COUNT`` and ``ERROR_COUNT`` the lanes that drop a
+result or write an ERROR result at edge s + 1140. A counter changes two edges
+after its event, for example at s + 1142 for a drop. ``STEP_COUNT`` changes at
+edge s + 1.
 
 ``STEP_ACTIVE`` is 1 from edge s until edge s + 1150, and stays 1 when the next
 strobe is accepted at that edge. The ERROR bit of lane L is 1 while L's result
@@ -521,7 +535,8 @@ Where requests meet
        beat taken at that edge is handled as usual.
    * - east backpressure against the next result
      - At s' + 1140 a result not yet loaded into the east register is dropped and
-       counted, as given under Drops.
+       counted, and a pass still waiting goes on with the new results, as given
+       under Drops.
    * - read and write waiting at the AXI target together
      - The write goes first when both its AW and W have arrived, so a read of
        the same address returns the new value. A read that started before the
@@ -530,14 +545,17 @@ Where requests meet
      - The new lower half replaces the stage.
    * - upper half whose stage is empty or holds another word
      - SLVERR, nothing written, the stage kept.
-   * - ``START_LOAD`` write and an accepted strobe at one edge
-     - A write of 1 leaves ``START_LOAD`` set, so the following strobe loads
-       again.
-   * - counter event and ``CLEAR_COUNTERS`` at one edge
+   * - ``START_LOAD`` write near an accepted strobe
+     - A write of 1 that takes effect at edge s or before is used by this
+       strobe and cleared at s + 1. One that takes effect at s + 1 keeps
+       ``START_LOAD`` set, so the following strobe loads again. Seen from the
+       AXI port the order is free.
+   * - counter change and ``CLEAR_COUNTERS`` at one edge
      - The counter reads 0 and the event is lost.
    * - AXI access when a core reset begins
-     - SLVERR, see Resets. A table write that had reached the core may or may
-       not have been performed.
+     - An access already handed to the core answers SLVERR, and a write among
+       them may or may not have been performed. An access still in the target
+       waits and is performed after the reset. See Resets.
 
 Resets
 ------
@@ -555,8 +573,9 @@ Core reset
 A core reset alone stops the lanes mid-step and clears the input banks, the
 output register and sequencer, the result registers, the segment state, the
 registers and counters and the table stage. It keeps the table contents. The AXI
-target is not reset, and it sees the core reset early enough to stop accepting
-before any core register is in reset.
+target is not reset. The target and both port units take their reset from an
+early tap, two core cycles ahead of the rest of the core, so they stop before
+any logic behind them is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -564,34 +583,40 @@ before any core register is in reset.
 
    * - Edge
      - Event
-   * - b + 1
-     - Early tap asserted. ``west_ready`` and ``east_valid`` are low after this
-       edge. A beat taken at b + 1 is lost, and a beat that leaves east at b + 1
-       is sent.
-   * - B, the first ``aclk`` edge after b + 1
-     - The target sees the early tap, and its readies are low after B. An access
-       that starts from B until A is answered SLVERR without reaching the core,
-       and so is an access that the core had been handed before B. Responses are
-       still given during the reset.
-   * - b + 4
-     - The core registers take their reset values.
-   * - a + 1
-     - Early tap and core reset released. This is the last edge at which the
-       core registers take their reset values.
+   * - b + 2
+     - Early tap asserted. ``west_ready`` is low after this edge. A west beat
+       or a strobe taken at b + 2 is lost, and no strobe from here to the end
+       of the reset is counted.
+   * - b + 3
+     - The input and output units take their reset values, so the input banks
+       are cleared and ``east_valid`` is low after this edge. A beat that
+       leaves east at b + 3 or earlier is sent, and one still waiting is lost.
+   * - B, the first ``aclk`` edge from b + 3 on
+     - The target samples the tap, and its readies are low after B. An access
+       already handed to the core and not yet answered is answered at B with
+       SLVERR (a read returns 0). An access taken into the target's slots at B
+       or before and not yet handed to the core waits.
+   * - b + 5
+     - The lanes and the register unit take their reset values.
    * - a + 2
-     - First edge at which a west beat or a strobe can be accepted
-       (``west_ready`` is high after a + 1). No strobe during the reset is
-       counted.
-   * - A, the first ``aclk`` edge after a + 1
-     - The target samples the core out of reset.
+     - Early tap and core reset released. This is the last edge at which any
+       core register takes its reset value, and ``west_ready`` is high after
+       it.
+   * - a + 3
+     - First edge at which a west beat or a strobe can be accepted.
+   * - A, the first ``aclk`` edge from a + 3 on
+     - The target samples the tap released.
    * - A + 1 (``aclk``)
-     - Readies high after this edge, for each channel whose holding register is
-       empty.
+     - Readies high after this edge, for each channel whose slot is empty. A
+       waiting access is handed to the core at this edge.
    * - A + 2 (``aclk``)
      - First AXI handshake.
 
-A write of which only the address or only the data had arrived before B is
-performed normally when the rest arrives after the target accepts again. After
+Responses can be taken at any time during the reset. An access that waited in
+the target through the reset is performed on the reset core and answered
+normally. For example, an upper-half table write that waited answers SLVERR,
+because the reset emptied the stage. A write of which only the address or only
+the data had arrived by B is performed normally once the rest arrives. After
 the reset, ``START_LOAD`` is 1 and ``START_SEGMENT`` is 0, so the first strobe
 loads segment 0 into all ports unless the host has written other start
 segments before it.
@@ -599,10 +624,8 @@ segments before it.
 AXI reset
 ~~~~~~~~~
 
-An AXI reset alone clears the target. Responses in flight are dropped. An access
-that the core had already taken is completed there, because the core keeps its
-record under ``rst_n`` alone, and only its response is lost. The core keeps
-stepping throughout, and the table stage is kept.
+An AXI reset alone clears the target. The core keeps stepping throughout, and
+the table stage is kept.
 
 .. list-table::
    :header-rows: 1
@@ -610,14 +633,13 @@ stepping throughout, and the table stage is kept.
 
    * - ``aclk`` edge
      - Event
-   * - c + 1
-     - Readies, ``axi_bvalid`` and ``axi_rvalid`` are low after this edge. A
-       request handshake at c + 1 completes, but that access is never
-       performed.
    * - c + 2
-     - The target registers take their reset values.
+     - The target registers take their reset values. Readies, ``axi_bvalid``
+       and ``axi_rvalid`` are low after this edge. Responses in flight are
+       dropped. Accesses in the slots, including any whose handshake completes
+       at c + 1 or c + 2, are dropped without being performed.
    * - d + 1
-     - Target reset released.
+     - Last edge at which the target takes its reset values.
    * - P, the first edge from d + 2 on at which the target samples that the
        core has no access pending
      - With nothing pending, P = d + 2.
@@ -625,6 +647,10 @@ stepping throughout, and the table stage is kept.
      - Readies high after this edge.
    * - P + 2
      - First AXI handshake.
+
+An access that had been handed to the core by edge c + 1 is completed there,
+because the core keeps its record under ``rst_n`` alone, and only its response
+is lost.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~

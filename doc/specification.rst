@@ -7,7 +7,7 @@ Design
 Dunnock-PWL resolves the switch states of the piecewise-linear subsystems in our
 real-time power-electronics simulator. The simulator die carries eight of these
 tiles beside its network-solution tiles. In each 1 us time step, the network
-tile on the west side sends the open-circuit voltages of four six-port
+tile on the west side sends the open-circuit voltages of the six-port
 subsystems and then a step strobe. Each subsystem goes to one solver lane.
 
 A lane loads the 6x6 port impedance matrix of the subsystem's network
@@ -20,12 +20,14 @@ strobe, whatever the number of solves, and the other lanes follow on the next
 cycles. The network tiles downstream therefore see a fixed latency.
 
 The block is one flat sign-off level, ``dunnock_pwl``, on ASAP7 at 1.15 GHz
-(SS, 0.63 V, 100 C). The top parameter ``LANES`` sets the number of lanes. It is
-4, and may be set from 2 to 5 after the first synthesis to come nearest the
-85,000 instances of the block requirements. We keep the block flat even though
-the lanes are identical. At this size it fits one sign-off run, the input and
-output units sit against the lanes without partition pins, and no budget has to
-be split between levels.
+(SS, 0.63 V, 100 C). The top parameter ``LANES`` sets the number of lanes. It was
+planned at four, with 2 to 5 allowed after the first synthesis so as to come
+nearest the 85,000 instances of the block requirements. We build three (see
+Units), so a tile solves three subsystems a step, and the Makefile, the flow,
+the reference model and the testbench all use ``LANES`` = 3. We keep the block
+flat even though the lanes are identical. At this size it fits one sign-off
+run, the input and output units sit against the lanes without partition pins,
+and no budget has to be split between levels.
 
 The ports, beat formats, register map and the ordering rules seen at the pins
 are given in the interface document.
@@ -33,8 +35,11 @@ are given in the interface document.
 Units
 -----
 
-The unit figures below are estimates. The first synthesis replaces them with
-counts, and those counts set ``LANES``.
+The cell counts below are those of the synthesis at ``LANES`` = 3 (run record
+synth-2), by instance path in the flat netlist. Synthesis optimizes
+across module borders and then gives each cell back to a module, so a count can
+move by a few cells between builds, and small units can look smaller than they
+are. The three lanes differ by less than 1%, and the table gives lane 0.
 
 .. list-table::
    :header-rows: 1
@@ -43,70 +48,88 @@ counts, and those counts set ``LANES``.
    * - Unit
      - Module
      - Count
-     - Instances
+     - Cells
      - Contents
    * - Input
      - ``pwl_input``
      - 1
-     - 3,000
+     - 2,161
      - west port, strobe acceptance, step counter, a next and a current input
-       bank for each lane
+       bank for each lane (401 cells a lane)
    * - Lane
      - ``pwl_lane``
      - LANES
-     - 20,000
-     - one subsystem, made of the five units below and eight macros
+     - 23,035
+     - one subsystem, made of the five units below, the table read path
+       (2,395 cells) and eight macros
    * - Lane control
      - ``pwl_lane_ctrl``
      - in lane
-     - 1,200
-     - step sequence, solve count, re-solve turn, result register
+     - 562
+     - step sequence, solve count, result register
    * - Matrix load
      - ``pwl_matrix_load``
      - in lane
-     - 4,500
+     - 2,892
      - matrix macro reads, the 1,344-bit matrix register file and its read
        ports
    * - LU solver
      - ``pwl_lu_solver``
      - in lane
-     - 10,000
-     - operation schedule, one FMA pipeline (``pwl_fma``, about 6,000) and one
-       reciprocal pipeline (``pwl_recip``, about 2,500)
+     - 15,167
+     - operation schedule and operand selection (4,918), one FMA pipeline
+       (``pwl_fma``, 6,913) and one reciprocal pipeline (``pwl_recip``, 3,336)
    * - Segment state
      - ``pwl_segment_state``
      - in lane
-     - 2,600
+     - 1,962
      - segment index of each port, its present entry (128 bits) and the
        resistance and offset of both neighbours (128 bits)
    * - Breakpoint check
      - ``pwl_breakpoint_check``
      - in lane
-     - 1,000
-     - twelve FP32 compares and the next-segment choice
+     - 57
+     - twelve FP32 compares and the next-segment choice (most of the compare
+       logic is counted with its readers)
    * - Output
      - ``pwl_output``
      - 1
-     - 800
+     - 795
      - east port register and the beat sequencer
    * - AXI target
      - ``pwl_axi``
      - 1
-     - 800
+     - 549
      - AXI4-Lite protocol on ``aclk``
    * - Registers
      - ``pwl_regs``
      - 1
-     - 1,200
+     - 1,537
      - control, status, counters and the table access path into the lanes
+   * - Top
+     - ``dunnock_pwl``, ``pwl_reset``
+     - 1
+     - 742
+     - reset sequencing and the buffers that synthesis adds on wide nets
    * - Wrappers
      - ``pwl_sram``, ``pwl_clock_gate``, ``pwl_sync``
      -
      -
      - table macro, integrated clock gate, two-flop synchronizer
 
-With four lanes this comes to about 86,000 instances, 6,000 of them in the common
-units. A lane may well come out nearer 21,500, mostly in the segment state.
+The block has 75,114 standard cells (23,035 to 23,179 a lane and 5,784 in the
+common units) and 24 macros. The plan's estimate of 20,000 a lane was low,
+mostly because the solver's schedule and operand selection came out at three
+times its share.
+
+The first synthesis was at ``LANES`` = 4 (run record synth-1). It gave 101,164
+standard cells, 19% over the 85,000 of the block requirements. The layout adds
+close to a fifth to a synthesized netlist (buffers, hold repair and scan), which
+would put four lanes near 120,000 cells, above the 110,000 that sign-off can
+take on this machine in one level. Three lanes give 75,114 cells after
+synthesis, 12% under, and 89,187 in the layout's final netlist, so 3 is the
+value nearest 85,000. The 16 ``clk`` scan chains and the one ``aclk`` chain do
+not change with ``LANES``.
 
 The lane's result register doubles as its output buffer. It holds the currents,
 segments, solve count, flags and the step number taken at the strobe, so the
@@ -300,10 +323,13 @@ Each lane ends its step with one result. Its flags are:
    * - NOT_CONVERGED
      - a port still wanted to move after the fifth solve
    * - HELD
-     - the check that ended the loop held a port at segment 0 or 31
+     - a check of the step held a port at segment 0 or 31
 
-HELD and NOT_CONVERGED describe the check that ended the loop, so both are clear
-on an ERROR result. STALE does not depend on the solve.
+HELD is set by any check of the step, not only the last one, and it stays set
+when a later solve ends in ERROR. For example, a step whose first check holds
+port 2 at segment 31 and whose third solve meets a zero pivot gives ERROR and
+HELD together. NOT_CONVERGED is set only by the fifth check, so it is clear on
+an ERROR result. STALE does not depend on the solve.
 
 Without ERROR, the result carries the currents of the last solve, the segments
 that solve used and the number of solves done. With ERROR in solve n it carries
@@ -320,7 +346,7 @@ the first solve.
 Memories and table layouts
 --------------------------
 
-Each lane has eight ``fakeram_256x64`` macros, 32 in all. The macro is 16.72 x
+Each lane has eight ``fakeram_256x64`` macros, 24 in all. The macro is 16.72 x
 42.0 um, single port with no write mask. Its signal pins are all on one long
 side on M4, and its supply pins are M4 stripes across it. Its Liberty is typical
 only (218 ps clock to output, 50 ps setup and hold at all corners), so any
@@ -379,21 +405,20 @@ s + n + 1.
    * - When
      - Event
    * - edge s
-     - strobe accepted, each lane's input bank taken, step number captured,
-       ``START_LOAD`` sampled and cleared
+     - strobe accepted, each lane's input bank taken, step number captured
    * - step cycle 0
      - lanes start, start segments loaded if requested
    * - step cycles 1 to 4
      - three matrix reads, reads of the present segment entries and their
        neighbours begin
-   * - by step cycle 30
-     - diagonals and right-hand sides of solve 1 formed
-   * - about 160 cycles a solve
-     - factorization, forward elimination, back substitution
-   * - at most 8 cycles a re-solve
-     - from the last current registered to the first factorization cycle
-   * - by step cycle 900
-     - final check done after at most five solves
+   * - step cycle 4
+     - solve 1 starts with the diagonals and right-hand sides
+   * - 166 cycles a solve
+     - formation, factorization, forward elimination, back substitution
+   * - 1 cycle a check
+     - breakpoint compares and the next-segment choice
+   * - step cycle 839 at the latest
+     - last check done after five solves
    * - edge s + 1140
      - all lanes write their result registers, whatever the solve count or error
    * - edge s + 1149
@@ -403,18 +428,25 @@ s + n + 1.
    * - edge s + 1150 + L
      - lane L's beat is accepted when ``east_ready`` is high
 
-Five solves take about 30 + 5 x 160 + 4 x 8 = 862 cycles. The fixed result
-write at s + 1140 therefore has at least 240 cycles of margin over the
-900-cycle bound. The solver keeps its finished result in its registers until
-that edge.
+A solve takes 166 cycles and the check after it one more, and a re-solve
+starts in the cycle of the check. Five solves therefore end with the check in
+step cycle 4 + 5 x 166 + 5 = 839, which the lane testbench measures
+(``tests/unit/lane/run_lane.sh``, figures ``lane_solve_cycles_max`` 166 and
+``lane_finish_cycle_max`` 839). The lane's own macro reads have priority over
+host table accesses, so this timing does not depend on AXI traffic. The result
+write at s + 1140 leaves 300 cycles of margin, and the solver keeps its
+finished result in its registers until then.
 
 The re-solve turn is the one loop that cannot be pipelined. In turn cycle 0 the
 last current is registered. In cycle 1 the six compares run on the registered
 currents and the registered breakpoints of each port's present segment, and the
 next segment is chosen. In cycle 2 the new first pivot's diagonal add is issued
 with the neighbour's resistance that is already held, and the reciprocal of the
-sum is issued by cycle 8, which is the first factorization cycle. The other five
-diagonal adds and the six right-hand sides follow while the reciprocal runs.
+sum, which starts the factorization, follows. The lane testbench measures 7
+cycles from the end of a solve to that reciprocal issue on every re-solve
+(``lane_resolve_turn_max``), against the 8 that the block requirements allow.
+The other five diagonal adds and the six right-hand sides follow while the
+reciprocal runs.
 
 Clocks
 ------
@@ -467,10 +499,13 @@ registers behind it reset synchronously. The cell list has no flop with an
 asynchronous set or reset. Datapath registers have no reset, control registers
 do.
 
-The core reset is sequenced so that the AXI target stops accepting before any
-core register is in reset. The synchronized core reset first raises an early
-tap, which the target sees. The core registers enter reset two core cycles
-later and leave it together with the early tap. A core reset keeps the table
+The core reset is sequenced in ``pwl_reset`` so that nothing is accepted at a
+port while the logic behind it is in reset. The synchronized core reset first
+raises an early tap. The AXI target, the input unit (west port and input banks)
+and the output unit (east port and beat sequencer) take their reset from that
+tap. The lanes and the register unit take the core reset proper, which follows
+two core cycles later and is released together with the tap. The input banks
+therefore clear two cycles before the lanes do. A core reset keeps the table
 contents. An AXI reset clears only the target, and the core keeps stepping. The
 cycle-by-cycle behaviour at the ports is given in the interface document.
 
@@ -484,16 +519,16 @@ is 1.
 The design has full scan. All registers are scan flops except the synchronizer
 stages. There are 16 chains on ``clk`` (``scan_in[15:0]`` to
 ``scan_out[15:0]``) and one on ``aclk`` (``scan_in[16]`` to ``scan_out[16]``),
-whatever the value of ``LANES``. The ``clk`` registers are dealt among the 16
-chains by placement. No chain crosses a clock domain, so no lockup latch is
+whatever the value of ``LANES``. No chain crosses a clock domain, so no lockup latch is
 needed, which matters because latches are not on the cell list. Scan is inserted
 after placement, so in the RTL ``scan_out`` is tied to 0 and ``scan_in`` is
 unread.
 
-We expect about 5,000 registers a lane (1,344 in the matrix file, 1,536 in the
-segment state, 245 in the result register, two input banks and the pipelines),
-so a ``clk`` chain will hold about 1,300 flops and take about 13 us to load at
-100 MHz. This is an estimate until the first scan insertion.
+The synthesized netlist has 19,274 registers. The layout flow deals the
+``clk`` flops into a 4 x 4 grid of tiles with equal counts and runs each tile's
+chain in a serpentine, which gives chains of 1,193 or 1,194 flops on ``clk`` and
+173 on ``aclk`` (the floorplan and scan check ``scripts/check_floorplan.tcl`` on
+the placed design). A ``clk`` chain loads in about 12 us at 100 MHz.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``pwl_clock_gate``, with
 their test enable on ``scan_en`` so that gated registers shift too. There is
@@ -538,12 +573,20 @@ netlist check fails on any removed cell and reports the SLVT share.
 Floorplan
 ---------
 
+The floorplan script (``flow/floorplan.tcl``) derives the outline, the macro
+fields and the stripes from the synthesized netlist and ``LANES``, and the
+power grid script (``flow/pdn.tcl``) builds the grid and the feed points. The
+figures below are those of the layout flow at ``LANES`` = 3, with the
+derivation that the scripts follow. The macro size comes from the abstract
+SRAM model, so the outline and the fields change when a real memory replaces
+it.
+
 Outline and core
 ~~~~~~~~~~~~~~~~
 
-The outline is a 1.5:1 rectangle with west and east as the short edges. It is
-sized so that cells and macros fill 62% of the core, which is inset 1.08 um
-(four rows) from the outline. The first estimate is:
+The outline is a 1.5:1 rectangle with west and east as the short edges. The
+core is sized so that cells and macros fill 62% of it, and it is inset 1.08 um
+(four rows, twenty sites) from the outline.
 
 .. list-table::
    :header-rows: 1
@@ -552,30 +595,42 @@ sized so that cells and macros fill 62% of the core, which is inset 1.08 um
    * - Item
      - Size
    * - macros
-     - 32 x 702.24 um\ :sup:`2` = 22,472 um\ :sup:`2`
-   * - standard cells (estimate)
-     - 16,000 um\ :sup:`2`
+     - 24 x 702.24 um\ :sup:`2` = 16,854 um\ :sup:`2`
+   * - standard cells (synthesized netlist)
+     - 11,708 um\ :sup:`2`
    * - core at 62%
-     - 38,472 / 0.62 = 62,050 um\ :sup:`2`
-   * - core
-     - 305.6 x 203.0 um
+     - 28,562 / 0.62 = 46,068 um\ :sup:`2`
+   * - core height, 46,068 / 1.5 to the square root, in 0.27 um rows
+     - 649 rows, 175.23 um
+   * - core width, 46,068 / 175.23 in 0.054 um sites
+     - 4,869 sites, 262.93 um
    * - outline
-     - 307.8 x 205.2 um
+     - 265.09 x 177.39 um
 
-The outline is resized with the cell area of the first synthesis, and the
-floorplan script derives it in the same way.
+The floorplan therefore starts at 62.0% utilization.
 
 Macro fields and stripes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane owns a horizontal stripe of 203.0 / 4 = 50.75 um, lane 0 at the north.
-The macros stand in two fields, one against each short edge. In each stripe a
-field holds two facing pairs. In a pair, the west macro is mirrored about the
-vertical axis so that its pins face east, the east macro is unmirrored so that
-its pins face west, and an 8 um pin channel lies between them. The pinless outer
-edges of the two pairs abut. Each macro is centred in its stripe, which leaves
-4.38 um above and below it and an 8.75 um channel between the macro rows of
-neighbouring stripes.
+The macros stand in two fields, one against each short edge, each behind a
+10 um port column. The west field holds M0 to M3 of every lane and the east
+field M4, M5, S0 and S1. The segment macros sit next to the logic because their
+reads feed the re-solve loop.
+
+Each lane owns a horizontal stripe, lane 0 at the north. The script puts as
+many macro rows in the core height as fit with at least 6 um between them, but
+no more than ``LANES``. With 42.0 um macros that is three rows, one a lane,
+so lane 0's macros touch the north edge of the core and lane 2's the south
+edge. The rows are 66.62 um apart, which leaves a 24.62 um channel between
+neighbouring rows. A field holds four macros of each lane, so each row of a
+field is two pairs wide.
+
+In a pair, the west macro is mirrored about the vertical axis (``MY``) so that
+its pins face east, and the east macro is unmirrored (``R0``) so that its pins
+face west, across an 8 um pin channel. Widths are whole sites, so a macro takes
+16.74 um and the channel 7.99 um, and a pair is 41.47 um wide. The pinless
+edges of the two pairs stand 1.08 um apart, because their M4 obstructions break
+the spacing rule when closer.
 
 .. list-table::
    :header-rows: 1
@@ -588,54 +643,54 @@ neighbouring stripes.
    * - east
      - 10 um port column, pair M4 and M5, pair S0 and S1
 
-The segment macros sit next to the logic because their reads feed the re-solve
-loop. A field is 10 + 2 x (16.72 + 8 + 16.72) = 92.88 um wide, so the logic
-field between the two is 305.6 - 2 x 92.88 = 119.8 um wide. Its 24,320
-um\ :sup:`2` takes about 14,000 um\ :sup:`2` of lane and common cells, a
-density of 58%. The rest of the cell area goes to the port registers in the
-edge columns and to buffers in the pin channels. Each macro input needs room for
-about five hold buffers, which the 8 x 42 um pin channel has. Standard cells are
-kept 1 um from each macro edge that faces cell rows.
+A field is 2 x 41.47 + 1.08 = 84.02 um wide, so the logic field between the two
+is 262.93 - 2 x (10 + 84.02) = 74.9 um wide. The cell rows are cut around every
+macro with a 2 um halo. The pin channels hold no rows and lie under a hard
+blockage, so that the router has them to itself. The cells may use the logic
+field, the channels between the macro rows and the port columns, which give
+22,388 um\ :sup:`2` of rows for 11,708 um\ :sup:`2` of cells, a density of 52%.
+The logic field alone would be 89% full, which is why the channels between the
+macro rows are left to the cells.
 
 The AXI target and the registers sit at the north edge of the logic field. Each
-lane's logic fills its stripe of the logic field.
-
-This arrangement is for four lanes. The field widths are fixed by the pairs, so
-with fewer lanes the logic field shrinks faster than the logic, and with five
-the stripes lose their channels. The floorplan script therefore derives each
-field's macro grid (rows and pair columns) from ``LANES`` and the outline, and a
-new ``LANES`` is taken only after its floorplan has been placed and shown to
-close at 62%.
+lane's logic fills its stripe of the logic field and the channels next to its
+macros.
 
 Routing across the fields
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7. The macros block M1 to M4, and M5 and M7 run
 north-south, so M6 is the only layer that carries the west-to-east datapath over
-the macros. The channels between stripes add M4.
+the macros. The channels between the macro rows add M4. A lane's share of a
+field's height is one macro row and, on average, 16.41 um of channel (two
+channels of 24.62 um for three lanes).
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Horizontal tracks crossing a field in one stripe
+   * - Horizontal tracks crossing a field, per lane
      - Count
-   * - M6 over the stripe height, 50.75 um at 64 nm
-     - 793
-   * - M4 in the 8.75 um channel, at 48 nm
-     - 182
+   * - M6 over 58.41 um at 64 nm
+     - 912
+   * - M4 in 16.41 um of channel, at 48 nm
+     - 342
+   * - M6 under the M8 straps (4 um in every 10 um), taken by the via stacks
+     - -365
    * - total (M2 left to the cells)
-     - 975
+     - 889
 
-The signals of all four macros of a field pass over the macro next to the logic
-field, at most 4 x 138 = 552 nets (64 read data, 64 write data, 8 address,
-enable and write). A quarter of a port bus crosses with them, about 52 nets in
-the west field and 63 in the east field. The crossing therefore needs about 610
-of the 975 tracks (63%), fewer where the write data and address are common to
-the macros of a field, and less a few tracks at the power vias.
+The signals of all four macros of a lane in a field pass over the macro next to
+the logic field, at most 4 x 138 = 552 nets (64 read data, 64 write data, 8
+address, enable and write). A third of a port bus crosses with them, about 86
+nets. The crossing therefore needs about 640 of the 889 tracks (72%), fewer
+where the write data and address are common to the macros of a field.
 
 Pins
 ~~~~
+
+The pins are placed by the layout flow on their edges with at least 0.5 um
+between them.
 
 .. list-table::
    :header-rows: 1
@@ -648,59 +703,115 @@ Pins
    * - west
      - ``west_*``
      - 259
-     - along the whole edge on M4, about 0.79 um apart
+     - along the whole edge on M4, about 0.68 um apart
    * - east
      - ``east_*``
      - 258
-     - along the whole edge on M4, about 0.79 um apart
+     - along the whole edge on M4, about 0.69 um apart
    * - north
      - ``axi_*``, ``aclk``, ``aresetn``
      - 124
-     - over the logic field on M5, about 0.97 um apart
+     - along the whole edge on M5, about 2.1 um apart
    * - south
      - ``clk``, ``rst_n``, ``scan_*``
      - 37
-     - middle of the edge on M5
+     - within 40 um of the middle of the edge on M5, about 1.1 um apart
 
 Power grid
 ~~~~~~~~~~
 
-The grid runs from the M1 rails through M5 straps to straps on M8 and M9, which
-carry the current. M5 straps cross the logic field and lie over each macro to
-reach its M4 supply pins. The die feeds each rail from bumps on a 40 um pitch
-over the block, and sign-off's feed points are the M9 straps under the bumps. An
-M9 strap therefore runs under each bump column of each rail, every 40 um. We
-assume that the two rails' columns alternate 20 um apart, and M8 straps run
-east-west at 20 um for each rail. Over the outline that is about 7 x 5 = 35 feed
-points a rail, and their positions come from the die's bump map.
+The grid runs from the M1 and M2 rails through M5 straps to straps on M8 and
+M9, which carry the current. The M5 straps cross the core and also lie over
+each macro, where they meet its M4 supply pins. Via stacks take M5 straight up
+to M8, so that M6 and M7 keep their tracks apart from the landing pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Layer
+     - Width
+     - Pitch (pair)
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the cell rows
+   * - M5
+     - 0.12 um
+     - 2.7 um
+     - north-south straps over the core and the macros
+   * - M8
+     - 2.0 um
+     - 10 um
+     - east-west straps
+   * - M9
+     - 1.5 um
+     - 5 um
+     - north-south straps, the feed layer
+
+M8 stays at a 10 um pitch because every M8 strap adds a row of landing pads on
+M6, the layer that carries the datapath over the macros.
+
+The die feeds each rail from bumps on a 40 um pitch over the block, and
+sign-off's feed points are the M9 straps under the bumps. The VSS lattice is
+offset from the VDD lattice by half a pitch in both directions, and the two sit
+a quarter pitch either side of the die centre, so each rail gets 7 x 4 = 28
+bumps. Each bump is centred on the nearest M9 strap of its rail. Sign-off feeds
+a rail at four points on every strap of that rail under each 16 um bump, 320
+points a rail, which the power grid script writes for the sign-off
+configuration.
 
 The static drop on each rail must stay within 3% of the supply at the workload's
 power, which is 18.9 mV at 0.63 V and 21 mV at the typical 0.70 V. The macros
-alone draw 32 x 5 mW = 160 mW (an estimate, since the SRAM model is abstract),
-or 254 mA, about 7 mA a feed point. The logic's power comes from the workload
-run on the routed netlist.
+alone draw 24 x 5 mW = 120 mW (an estimate, since the SRAM model is abstract),
+or 190 mA, about 7 mA a bump. The logic's power comes from the workload run on
+the routed netlist.
 
 Verification figures
 --------------------
 
 A Python reference model, bit-exact with the arithmetic above, writes the test
 vectors. The self-checking testbench runs a sustained workload with strobes
-every 1,150 cycles to all lanes and re-solves in each step, and prints three
-figures:
+every 1,150 cycles to all lanes and re-solves in each step (``make bench``, run
+``test=workload``), and prints three figures. The lane testbench
+(``tests/unit/lane/run_lane.sh``) measures the solve timing on the same
+arithmetic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 28 40 16 16
 
    * - Figure
      - Measures
-     - Limit
+     - Target
+     - Measured
    * - ``latency_min``
      - smallest (acceptance edge of lane L's beat) - s - L over all beats
      - at least 1,150
+     - 1,150
    * - ``latency_max``
      - largest of the same
      - at most 1,150
+     - 1,150
    * - ``step_cycles``
      - strobe interval sustained with all results on time and correct
      - at most 1,150
+     - 1,150
+   * - ``lane_solve_cycles_max``
+     - cycles from the start to the end of one solve
+     - about 160
+     - 166
+   * - ``lane_resolve_turn_max``
+     - cycles from the end of a solve to the first factorization cycle of the
+       re-solve
+     - at most 8
+     - 7
+   * - ``lane_finish_cycle_max``
+     - step cycle of the last check, five solves
+     - at most 900
+     - 839
+
+These are cycle counts of the RTL, so they do not depend on the SRAM model's
+timing. The workload run exercises every lane with one to five solves a step
+and no east backpressure.
