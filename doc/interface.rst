@@ -584,13 +584,13 @@ any logic behind them is in reset.
    * - Edge
      - Event
    * - b + 2
-     - Early tap asserted. ``west_ready`` is low after this edge. A west beat
-       or a strobe taken at b + 2 is lost, and no strobe from here to the end
-       of the reset is counted.
+     - Early tap asserted. ``west_ready`` and ``east_valid`` are low after this
+       edge. A west beat or a strobe taken at b + 2 is lost, and no strobe from
+       here to the end of the reset is counted. A beat that leaves east at
+       b + 2 or earlier is sent, and one still waiting is lost.
    * - b + 3
      - The input and output units take their reset values, so the input banks
-       are cleared and ``east_valid`` is low after this edge. A beat that
-       leaves east at b + 3 or earlier is sent, and one still waiting is lost.
+       are cleared.
    * - B, the first ``aclk`` edge from b + 3 on
      - The target samples the tap, and its readies are low after B. An access
        already handed to the core and not yet answered is answered at B with
@@ -633,11 +633,14 @@ the table stage is kept.
 
    * - ``aclk`` edge
      - Event
+   * - c + 1
+     - The synchronized reset is asserted. Readies, ``axi_bvalid`` and
+       ``axi_rvalid`` are low after this edge, because the reset also gates
+       them directly.
    * - c + 2
-     - The target registers take their reset values. Readies, ``axi_bvalid``
-       and ``axi_rvalid`` are low after this edge. Responses in flight are
-       dropped. Accesses in the slots, including any whose handshake completes
-       at c + 1 or c + 2, are dropped without being performed.
+     - The target registers take their reset values. Responses in flight are
+       dropped. Accesses in the slots, including any whose handshake completed
+       at c + 1, are dropped without being performed.
    * - d + 1
      - Last edge at which the target takes its reset values.
    * - P, the first edge from d + 2 on at which the target samples that the

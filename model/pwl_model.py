@@ -94,7 +94,7 @@ class StepResult:
     segments: list
     count: int
     flags: int
-    # HELD as set by the last check alone, against the sticky flag in flags
+    # the last check alone, and any check of the step (the HELD flag)
     held_last: bool = False
     held_any: bool = False
 
@@ -283,10 +283,9 @@ class Stimulus:
 class Block:
     """Edge-by-edge model of the block with the solves done at step granularity."""
 
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=3):
         self.lanes = lanes
         self.tables = [LaneTables() for _ in range(lanes)]
-        self.strict = True
         self.beats = []
         self.reset_core()
 
@@ -414,10 +413,6 @@ class Block:
                 self.segments[lane] = [(value >> (5 * port)) & 31 for port in range(PORTS)]
             voltages, config = self.bank[lane]
             result = lane_step(self.tables[lane], config, voltages, self.segments[lane], not valid)
-            if self.strict and result.held_any != result.held_last:
-                raise Ambiguous("step %d lane %d: HELD differs between the last check and the step" % (step, lane))
-            if self.strict and result.flags & FLAG_ERROR and result.held_any:
-                raise Ambiguous("step %d lane %d: HELD before an error" % (step, lane))
             self.segments[lane] = list(result.segments)
             results.append(result)
         self.start_load = False
@@ -427,9 +422,8 @@ class Block:
     def _write_results(self, edge, taken):
         step, strobe, results = self.computed.pop(edge)
         for lane, result in enumerate(results):
-            if self.result[lane] is not None and self.result[lane][3]:
-                if lane == taken and self.strict:
-                    raise Ambiguous("edge %d: lane %d is taken as its next result is written" % (edge, lane))
+            # a result taken into the east register at this edge is sent, not dropped
+            if self.result[lane] is not None and self.result[lane][3] and lane != taken:
                 self.drop_count = min(self.drop_count + 1, 0xFFFF)
             self.result[lane] = (pack_east(result, lane, step), step, strobe, True)
             error = bool(result.flags & FLAG_ERROR)
@@ -438,7 +432,11 @@ class Block:
                 self.error_count = min(self.error_count + 1, 0xFFFF)
 
     def _sequence(self, edge):
-        """Load the east register from the pass in progress; returns the lane taken or None."""
+        """Load the east register from the pass in progress; returns the lane taken or None.
+
+        A pass walks the lanes in order, and a lane without a pending result costs no cycle. A pass
+        that is still waiting at the next result write goes on with the lanes it has not reached,
+        which then hold the new results, until the next pass starts at lane 0."""
         if edge in self.send_starts:
             self.send_starts.discard(edge)
             self.pointer = 0
@@ -452,14 +450,6 @@ class Block:
         if self.east is not None:
             return None
         data, step, strobe, _ = self.result[self.pointer]
-
-        # How long a late pass takes over lanes it skips is left open, so the stimulus must keep an old
-        # pass from running into the window where the next results are written.
-        if self.strict:
-            for write in self.computed:
-                if write - 1 <= edge < write + SEND_START_CYCLE - RESULT_WRITE_CYCLE:
-                    raise Ambiguous("edge %d: an old pass is still loading when results are written" % edge)
-
         self.east = (data, self.pointer, step, strobe)
         self.result[self.pointer] = (data, step, strobe, False)
         taken = self.pointer

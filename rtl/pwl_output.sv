@@ -62,11 +62,12 @@ module pwl_output #(
       pass_lanes <= '0;
       valid_register <= 1'b0;
     end else begin
+      // A pass keeps the lanes from the one it waits on upward; the lanes it skipped stay passed.
       if (load)
         pass_lanes <= later_lanes;
-      else if (send_start)
-        pass_lanes <= {LANES{1'b1}};
-      else if (!(|candidates))
+      else if (|candidates)
+        pass_lanes <= select | later_lanes;
+      else
         pass_lanes <= '0;
 
       if (load)

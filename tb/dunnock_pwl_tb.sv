@@ -1,7 +1,8 @@
 // Self-checking top-level testbench, driven by the vectors in tests/cases
 module dunnock_pwl_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
+  localparam logic [31:0] ID_VALUE = 32'h50574C00 + LANES;
   localparam int STIMULUS_SIZE = 2048;
   localparam int AXI_SIZE = 4096;
   localparam int EXPECT_SIZE = 1024;
@@ -110,7 +111,7 @@ module dunnock_pwl_tb;
   // vectors
   string test_name = "workload";
   logic [319:0] stimulus [0:STIMULUS_SIZE];
-  logic [191:0] operations [0:AXI_SIZE];
+  logic [207:0] operations [0:AXI_SIZE];
   logic [319:0] expected [0:EXPECT_SIZE];
   int stimulus_count;
   int operation_count;
@@ -185,6 +186,10 @@ module dunnock_pwl_tb;
     return int'(operations[index][191:160]);
   endfunction
 
+  function automatic int operation_stall(input int index);
+    return int'(operations[index][207:192]);
+  endfunction
+
   function automatic string beat_text(input logic [255:0] data);
     string text;
     text = $sformatf("lane %0d step %0d solves %0d flags %b segments %0d,%0d,%0d,%0d,%0d,%0d currents",
@@ -216,6 +221,7 @@ module dunnock_pwl_tb;
   int read_tail = 0;
   int response_stall = 0;
   bit axi_reset_active = 1'b1;
+  bit id_checked = 1'b0;
 
   // east and latency state
   int expected_index = 0;
@@ -371,8 +377,12 @@ module dunnock_pwl_tb;
       fail($sformatf("%s answered; it should still be waiting when the AXI reset comes", what));
       return;
     end
+    if (operation_kind(index) == OPERATION_READ && response == 2'b10 && data !== '0)
+      fail($sformatf("%s answers SLVERR with data %08h", what, data));
     if ((flags & FLAG_EITHER) != 0 && response == 2'b10)
       return;
+    if (operation_kind(index) == OPERATION_READ && operation_address(index)[19:2] == '0 && response == 2'b00)
+      check_id(data);
     if (response !== operation_expected_response(index)) begin
       fail($sformatf("%s answers %b, expected %b", what, response, operation_expected_response(index)));
       return;
@@ -380,6 +390,16 @@ module dunnock_pwl_tb;
     if (operation_kind(index) == OPERATION_READ && response == 2'b00 && (flags & FLAG_NO_DATA) == 0
         && data !== operation_expected_data(index))
       fail($sformatf("%s returns %08h, expected %08h", what, data, operation_expected_data(index)));
+  endtask
+
+  // The vectors are written for one lane count, so a design built for another is refused.
+  task automatic check_id(input logic [31:0] data);
+    id_checked = 1'b1;
+    if (data !== ID_VALUE) begin
+      fail($sformatf("ID reads %08h: the design has %0d lanes, the testbench and its vectors %0d", data, data[7:0],
+                     LANES));
+      finish_run();
+    end
   endtask
 
   // ----------------------------------------------------------------------------------------------
@@ -526,7 +546,9 @@ module dunnock_pwl_tb;
     if (operation_kind(index) == OPERATION_READ && read_tail - read_head >= QUEUE_SIZE)
       return;
 
-    if ((flags & FLAG_STALL_READY) != 0)
+    if (operation_stall(index) != 0)
+      response_stall = operation_stall(index);
+    else if ((flags & FLAG_STALL_READY) != 0)
       response_stall = 4;
     if (operation_kind(index) == OPERATION_WRITE) begin
       address_active = 1'b1;
@@ -656,6 +678,10 @@ module dunnock_pwl_tb;
     repeat (16) @(negedge clk);
     if ((edge_count + 1) % 2 == 0)
       @(negedge clk);
+    if (!id_checked) begin
+      fail("the ID register was not read during the table load");
+      finish_run();
+    end
     origin = edge_count + 1;
     load_phase = 1'b0;
     $display("run %s: tables loaded, time origin at clk edge %0d", test_name, origin);
