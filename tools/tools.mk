@@ -9,6 +9,10 @@ SIM := poppy
 BENCH_FOUR_STATE := $(SIM) sim --timescale 1ns/1ps --threads 4
 NETSIM_FOUR_STATE := $(SIM) sim -nospecify --timescale 1ns/1ps --threads 4
 
+# Clock tree skew bound, the router's own option; the macros' early branch gets the same
+CTS_ARGS := -max_skew 20
+MACRO_CTS_ARGS := -max_skew 20
+
 SYNTH_THREADS ?= 8
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
