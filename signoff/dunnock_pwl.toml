@@ -1,4 +1,5 @@
-include = "signoff/dunnock_pwl.limits.toml"
+# The feed points under the supply bumps come from the power grid script (make signoff-sources).
+include = ["signoff/dunnock_pwl.limits.toml", "signoff/dunnock_pwl.sources.toml"]
 design = "design.json"
 
 # aclk rises with every other clk rise, and the SDC times the two together
@@ -67,9 +68,6 @@ reason = "scan flops are swapped in and the chains stitched after placement, whi
 
 [power]
 workload = "test=workload"
-# Feed points on the M9 straps under each supply bump (bumps on a 40 um pitch per rail,
-# VSS half a pitch off VDD), as the power grid script writes them for the 265.1 x 177.4 um
-# die of LANES = 3. They must be copied again from build/pnr/bumps.toml whenever the
-# outline changes.
-sources.VDD = [["M9", 18.080, 10.695], ["M9", 18.080, 14.695], ["M9", 8.080, 10.695], ["M9", 8.080, 14.695], ["M9", 18.080, 42.695], ["M9", 18.080, 46.695], ["M9", 18.080, 50.695], ["M9", 18.080, 54.695], ["M9", 8.080, 42.695], ["M9", 8.080, 46.695], ["M9", 8.080, 50.695], ["M9", 8.080, 54.695], ["M9", 18.080, 82.695], ["M9", 18.080, 86.695], ["M9", 18.080, 90.695], ["M9", 18.080, 94.695], ["M9", 8.080, 82.695], ["M9", 8.080, 86.695], ["M9", 8.080, 90.695], ["M9", 8.080, 94.695], ["M9", 18.080, 122.695], ["M9", 18.080, 126.695], ["M9", 18.080, 130.695], ["M9", 18.080, 134.695], ["M9", 8.080, 122.695], ["M9", 8.080, 126.695], ["M9", 8.080, 130.695], ["M9", 8.080, 134.695], ["M9", 18.080, 162.695], ["M9", 18.080, 166.695], ["M9", 8.080, 162.695], ["M9", 8.080, 166.695], ["M9", 58.080, 10.695], ["M9", 58.080, 14.695], ["M9", 48.080, 10.695], ["M9", 48.080, 14.695], ["M9", 58.080, 42.695], ["M9", 58.080, 46.695], ["M9", 58.080, 50.695], ["M9", 58.080, 54.695], ["M9", 48.080, 42.695], ["M9", 48.080, 46.695], ["M9", 48.080, 50.695], ["M9", 48.080, 54.695], ["M9", 58.080, 82.695], ["M9", 58.080, 86.695], ["M9", 58.080, 90.695], ["M9", 58.080, 94.695], ["M9", 48.080, 82.695], ["M9", 48.080, 86.695], ["M9", 48.080, 90.695], ["M9", 48.080, 94.695], ["M9", 58.080, 122.695], ["M9", 58.080, 126.695], ["M9", 58.080, 130.695], ["M9", 58.080, 134.695], ["M9", 48.080, 122.695], ["M9", 48.080, 126.695], ["M9", 48.080, 130.695], ["M9", 48.080, 134.695], ["M9", 58.080, 162.695], ["M9", 58.080, 166.695], ["M9", 48.080, 162.695], ["M9", 48.080, 166.695], ["M9", 98.080, 10.695], ["M9", 98.080, 14.695], ["M9", 88.080, 10.695], ["M9", 88.080, 14.695], ["M9", 98.080, 42.695], ["M9", 98.080, 46.695], ["M9", 98.080, 50.695], ["M9", 98.080, 54.695], ["M9", 88.080, 42.695], ["M9", 88.080, 46.695], ["M9", 88.080, 50.695], ["M9", 88.080, 54.695], ["M9", 98.080, 82.695], ["M9", 98.080, 86.695], ["M9", 98.080, 90.695], ["M9", 98.080, 94.695], ["M9", 88.080, 82.695], ["M9", 88.080, 86.695], ["M9", 88.080, 90.695], ["M9", 88.080, 94.695], ["M9", 98.080, 122.695], ["M9", 98.080, 126.695], ["M9", 98.080, 130.695], ["M9", 98.080, 134.695], ["M9", 88.080, 122.695], ["M9", 88.080, 126.695], ["M9", 88.080, 130.695], ["M9", 88.080, 134.695], ["M9", 98.080, 162.695], ["M9", 98.080, 166.695], ["M9", 88.080, 162.695], ["M9", 88.080, 166.695], ["M9", 138.080, 10.695], ["M9", 138.080, 14.695], ["M9", 128.080, 10.695], ["M9", 128.080, 14.695], ["M9", 138.080, 42.695], ["M9", 138.080, 46.695], ["M9", 138.080, 50.695], ["M9", 138.080, 54.695], ["M9", 128.080, 42.695], ["M9", 128.080, 46.695], ["M9", 128.080, 50.695], ["M9", 128.080, 54.695], ["M9", 138.080, 82.695], ["M9", 138.080, 86.695], ["M9", 138.080, 90.695], ["M9", 138.080, 94.695], ["M9", 128.080, 82.695], ["M9", 128.080, 86.695], ["M9", 128.080, 90.695], ["M9", 128.080, 94.695], ["M9", 138.080, 122.695], ["M9", 138.080, 126.695], ["M9", 138.080, 130.695], ["M9", 138.080, 134.695], ["M9", 128.080, 122.695], ["M9", 128.080, 126.695], ["M9", 128.080, 130.695], ["M9", 128.080, 134.695], ["M9", 138.080, 162.695], ["M9", 138.080, 166.695], ["M9", 128.080, 162.695], ["M9", 128.080, 166.695], ["M9", 178.080, 10.695], ["M9", 178.080, 14.695], ["M9", 168.080, 10.695], ["M9", 168.080, 14.695], ["M9", 178.080, 42.695], ["M9", 178.080, 46.695], ["M9", 178.080, 50.695], ["M9", 178.080, 54.695], ["M9", 168.080, 42.695], ["M9", 168.080, 46.695], ["M9", 168.080, 50.695], ["M9", 168.080, 54.695], ["M9", 178.080, 82.695], ["M9", 178.080, 86.695], ["M9", 178.080, 90.695], ["M9", 178.080, 94.695], ["M9", 168.080, 82.695], ["M9", 168.080, 86.695], ["M9", 168.080, 90.695], ["M9", 168.080, 94.695], ["M9", 178.080, 122.695], ["M9", 178.080, 126.695], ["M9", 178.080, 130.695], ["M9", 178.080, 134.695], ["M9", 168.080, 122.695], ["M9", 168.080, 126.695], ["M9", 168.080, 130.695], ["M9", 168.080, 134.695], ["M9", 178.080, 162.695], ["M9", 178.080, 166.695], ["M9", 168.080, 162.695], ["M9", 168.080, 166.695], ["M9", 218.080, 10.695], ["M9", 218.080, 14.695], ["M9", 208.080, 10.695], ["M9", 208.080, 14.695], ["M9", 218.080, 42.695], ["M9", 218.080, 46.695], ["M9", 218.080, 50.695], ["M9", 218.080, 54.695], ["M9", 208.080, 42.695], ["M9", 208.080, 46.695], ["M9", 208.080, 50.695], ["M9", 208.080, 54.695], ["M9", 218.080, 82.695], ["M9", 218.080, 86.695], ["M9", 218.080, 90.695], ["M9", 218.080, 94.695], ["M9", 208.080, 82.695], ["M9", 208.080, 86.695], ["M9", 208.080, 90.695], ["M9", 208.080, 94.695], ["M9", 218.080, 122.695], ["M9", 218.080, 126.695], ["M9", 218.080, 130.695], ["M9", 218.080, 134.695], ["M9", 208.080, 122.695], ["M9", 208.080, 126.695], ["M9", 208.080, 130.695], ["M9", 208.080, 134.695], ["M9", 218.080, 162.695], ["M9", 218.080, 166.695], ["M9", 208.080, 162.695], ["M9", 208.080, 166.695], ["M9", 258.080, 10.695], ["M9", 258.080, 14.695], ["M9", 248.080, 10.695], ["M9", 248.080, 14.695], ["M9", 258.080, 42.695], ["M9", 258.080, 46.695], ["M9", 258.080, 50.695], ["M9", 258.080, 54.695], ["M9", 248.080, 42.695], ["M9", 248.080, 46.695], ["M9", 248.080, 50.695], ["M9", 248.080, 54.695], ["M9", 258.080, 82.695], ["M9", 258.080, 86.695], ["M9", 258.080, 90.695], ["M9", 258.080, 94.695], ["M9", 248.080, 82.695], ["M9", 248.080, 86.695], ["M9", 248.080, 90.695], ["M9", 248.080, 94.695], ["M9", 258.080, 122.695], ["M9", 258.080, 126.695], ["M9", 258.080, 130.695], ["M9", 258.080, 134.695], ["M9", 248.080, 122.695], ["M9", 248.080, 126.695], ["M9", 248.080, 130.695], ["M9", 248.080, 134.695], ["M9", 258.080, 162.695], ["M9", 258.080, 166.695], ["M9", 248.080, 162.695], ["M9", 248.080, 166.695]]
-sources.VSS = [["M9", 33.080, 22.695], ["M9", 33.080, 26.695], ["M9", 33.080, 30.695], ["M9", 33.080, 34.695], ["M9", 33.080, 62.695], ["M9", 33.080, 66.695], ["M9", 33.080, 70.695], ["M9", 33.080, 74.695], ["M9", 33.080, 102.695], ["M9", 33.080, 106.695], ["M9", 33.080, 110.695], ["M9", 33.080, 114.695], ["M9", 33.080, 142.695], ["M9", 33.080, 146.695], ["M9", 33.080, 150.695], ["M9", 33.080, 154.695], ["M9", 73.080, 22.695], ["M9", 73.080, 26.695], ["M9", 73.080, 30.695], ["M9", 73.080, 34.695], ["M9", 73.080, 62.695], ["M9", 73.080, 66.695], ["M9", 73.080, 70.695], ["M9", 73.080, 74.695], ["M9", 73.080, 102.695], ["M9", 73.080, 106.695], ["M9", 73.080, 110.695], ["M9", 73.080, 114.695], ["M9", 73.080, 142.695], ["M9", 73.080, 146.695], ["M9", 73.080, 150.695], ["M9", 73.080, 154.695], ["M9", 113.080, 22.695], ["M9", 113.080, 26.695], ["M9", 113.080, 30.695], ["M9", 113.080, 34.695], ["M9", 113.080, 62.695], ["M9", 113.080, 66.695], ["M9", 113.080, 70.695], ["M9", 113.080, 74.695], ["M9", 113.080, 102.695], ["M9", 113.080, 106.695], ["M9", 113.080, 110.695], ["M9", 113.080, 114.695], ["M9", 113.080, 142.695], ["M9", 113.080, 146.695], ["M9", 113.080, 150.695], ["M9", 113.080, 154.695], ["M9", 153.080, 22.695], ["M9", 153.080, 26.695], ["M9", 153.080, 30.695], ["M9", 153.080, 34.695], ["M9", 153.080, 62.695], ["M9", 153.080, 66.695], ["M9", 153.080, 70.695], ["M9", 153.080, 74.695], ["M9", 153.080, 102.695], ["M9", 153.080, 106.695], ["M9", 153.080, 110.695], ["M9", 153.080, 114.695], ["M9", 153.080, 142.695], ["M9", 153.080, 146.695], ["M9", 153.080, 150.695], ["M9", 153.080, 154.695], ["M9", 193.080, 22.695], ["M9", 193.080, 26.695], ["M9", 193.080, 30.695], ["M9", 193.080, 34.695], ["M9", 193.080, 62.695], ["M9", 193.080, 66.695], ["M9", 193.080, 70.695], ["M9", 193.080, 74.695], ["M9", 193.080, 102.695], ["M9", 193.080, 106.695], ["M9", 193.080, 110.695], ["M9", 193.080, 114.695], ["M9", 193.080, 142.695], ["M9", 193.080, 146.695], ["M9", 193.080, 150.695], ["M9", 193.080, 154.695], ["M9", 233.080, 22.695], ["M9", 233.080, 26.695], ["M9", 233.080, 30.695], ["M9", 233.080, 34.695], ["M9", 233.080, 62.695], ["M9", 233.080, 66.695], ["M9", 233.080, 70.695], ["M9", 233.080, 74.695], ["M9", 233.080, 102.695], ["M9", 233.080, 106.695], ["M9", 233.080, 110.695], ["M9", 233.080, 114.695], ["M9", 233.080, 142.695], ["M9", 233.080, 146.695], ["M9", 233.080, 150.695], ["M9", 233.080, 154.695]]
+# traffic only, after the table load
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -1,0 +1,122 @@
+# Layout stages of dunnock_pwl
+
+PNR ?= openroad
+PNR_FLAGS ?= -no_splash -threads 8 -exit
+OPENROAD ?= openroad
+OPENROAD_FLAGS ?= -no_splash -exit
+PYTHON_EXE ?= python3
+
+PNR_DIR ?= build/pnr
+NETLIST ?= build/synth/dunnock_pwl.v
+FUNC_SDC ?= constraints/func.sdc
+CELLS_DIR ?= build/cells
+LANES ?= 3
+export PNR_DIR NETLIST FUNC_SDC CELLS_DIR LANES CTS_ARGS MACRO_CTS_ARGS
+
+FLOW_SETTINGS := flow/settings.tcl
+
+# Content stamps
+# Each stage reads the database of the one before. Its stamp holds the checksums of its
+# inputs and LANES, and is rewritten only when these differ, so a stage runs again when
+# an input's content changes, not when a file is only touched.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "LANES=$(LANES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stage run: the log stays in PNR_DIR, and its tail is shown on failure.
+define run_stage
+	@mkdir -p $(PNR_DIR)
+	@echo "layout: $(1)"
+	@$(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final pnr-gds pnr-pictures \
+  check-floorplan check-floorplan-bad check-route check-route-bad pnr-early FORCE
+FORCE:
+
+pnr: pnr-final pnr-gds pnr-pictures
+pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
+pnr-pdn: $(PNR_DIR)/1_pdn.odb
+pnr-place: $(PNR_DIR)/2_place.odb
+pnr-cts: $(PNR_DIR)/3_cts.odb
+pnr-route: $(PNR_DIR)/4_route.odb
+pnr-final: $(PNR_DIR)/5_final.odb
+pnr-gds: $(PNR_DIR)/final.gds
+pnr-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
+
+# Floorplan
+$(PNR_DIR)/stamps/floorplan: $(NETLIST) $(FUNC_SDC) $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/scan_twins.txt $(FLOW_SETTINGS) flow/floorplan.tcl FORCE
+	$(stamp)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/floorplan
+	$(call run_stage,floorplan)
+
+# Power grid and bump feed points
+$(PNR_DIR)/stamps/pdn: $(PNR_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/pdn.tcl FORCE
+	$(stamp)
+$(PNR_DIR)/1_pdn.odb: $(PNR_DIR)/stamps/pdn
+	$(call run_stage,pdn)
+
+# Placement and scan
+$(PNR_DIR)/stamps/place: $(PNR_DIR)/1_pdn.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/place.tcl FORCE
+	$(stamp)
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/stamps/place
+	$(call run_stage,place)
+$(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb
+
+# Clock trees and repair
+$(PNR_DIR)/stamps/cts: $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/cts.tcl FORCE
+	$(stamp)
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/stamps/cts
+	$(call run_stage,cts)
+
+# Routing and fill
+$(PNR_DIR)/stamps/route: $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/route.tcl FORCE
+	$(stamp)
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/stamps/route
+	$(call run_stage,route)
+
+# Final database, DEF and netlist
+$(PNR_DIR)/stamps/finish: $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/finish.tcl FORCE
+	$(stamp)
+$(PNR_DIR)/5_final.odb: $(PNR_DIR)/stamps/finish
+	$(call run_stage,finish)
+$(PNR_DIR)/final.def: $(PNR_DIR)/5_final.odb
+
+# Merged GDS, with the kit's cell layouts
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $< $@ > $(PNR_DIR)/gds.log 2>&1 || { cat $(PNR_DIR)/gds.log; exit 1; }
+
+# Pictures
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(OPENROAD) $(OPENROAD_FLAGS) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/4_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(PNR_DIR)/4_route.guide $(PNR_DIR)/2_place.def $@
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PNR_DIR)/2_place.odb
+	FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/2_place.def LAYOUT_SETTINGS=$(FLOW_SETTINGS) \
+	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 || { grep -v '^\[' $(PNR_DIR)/check_floorplan.log; exit 1; }
+	@grep -v '^\[' $(PNR_DIR)/check_floorplan.log | grep -v '^chain'
+
+# The same check must refuse settings that let signals onto M8 and M9
+check-floorplan-bad: $(PNR_DIR)/2_place.odb
+	@if FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/2_place.def \
+	  LAYOUT_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
+	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed bad settings"; exit 1; \
+	else grep '^FAIL' $(PNR_DIR)/check_floorplan_bad.log; echo "check-floorplan refuses tests/cases/check_floorplan_bad_settings.tcl"; fi
+
+# Router DRC, open nets and final slack, against the pending list
+check-route: $(PNR_DIR)/5_final.odb
+	tclsh scripts/check_route.tcl $(PNR_DIR) signoff/pending
+
+check-route-bad:
+	@if tclsh scripts/check_route.tcl tests/cases/check_route /dev/null > $(PNR_DIR)/check_route_bad.log 2>&1; then \
+	  echo "check-route passed a bad layout record"; exit 1; \
+	else echo "check-route refuses tests/cases/check_route"; fi
+
+# Constraints and taps on the placed design, before routing
+pnr-early: $(PNR_DIR)/2_place.odb
+	signoff run signoff/dunnock_pwl.toml --early $(PNR_DIR)/2_place.def

@@ -1,0 +1,74 @@
+"""Stream a routed DEF to GDS with the kit's cell layouts, cells kept as instances.
+
+usage: python merge_gds.py FINAL.DEF OUT.GDS
+"""
+
+import os
+import sys
+
+import klayout.db as db
+
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+THRESHOLDS = ("R", "L", "SL")
+MACROS = ("fakeram_256x64",)
+
+
+def load_options():
+    """LEF/DEF options and layer map from the platform's KLayout technology, with absolute LEF paths."""
+    tech = db.Technology()
+    tech.load(os.path.join(PLATFORM, "KLayout", "asap7.lyt"))
+    options = tech.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = (
+        [os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")]
+        + [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in THRESHOLDS]
+        + [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in MACROS]
+    )
+    options.lefdef_config = config
+    return options
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    def_path, gds_path = sys.argv[1:]
+
+    layout = db.Layout()
+    layout.read(def_path, load_options())
+    top = layout.top_cell()
+    # Via cells of the DEF stay as read; placed cells are the kit's and the macros.
+    used = {
+        layout.cell(index).name
+        for index in top.each_child_cell()
+        if "_ASAP7_75t_" in layout.cell(index).name or layout.cell(index).name in MACROS
+    }
+
+    # Each standard cell takes its layout from the kit's GDS in place of the LEF abstract.
+    replaced = set()
+    for vt in THRESHOLDS:
+        library = db.Layout()
+        library.read(os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+        for cell in library.each_cell():
+            if cell.name not in used or cell.name in replaced:
+                continue
+            target = layout.cell(cell.name)
+            target.clear()
+            target.copy_tree(cell)
+            replaced.add(cell.name)
+
+    # The macro ships no layout: its cell stays empty, a black box at its place.
+    for name in MACROS:
+        if name in used:
+            layout.cell(name).clear()
+            replaced.add(name)
+
+    missing = sorted(used - replaced)
+    if missing:
+        sys.exit(f"merge_gds: no layout for {len(missing)} cells, such as {missing[:5]}")
+
+    layout.write(gds_path)
+    print(f"merge_gds: {len(replaced)} cells, top {top.name}, wrote {gds_path}")
+
+
+if __name__ == "__main__":
+    main()
