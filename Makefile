@@ -102,6 +102,7 @@ signoff-early: $(SYNTH_NETLIST)
 
 # Layout and tests
 include flow/flow.mk
+include flow/handoff.mk
 
 include tests/tests.mk
 include tests/netlist.mk
