@@ -123,8 +123,24 @@ check-sources: $(PNR_DIR)/1_pdn.odb
 # Whole sign-off from the sources, then the project's own checks on the final layout
 signoff: pnr check-sources
 	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim
+	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
+
+# Clock insertion delay and skew of the routed block, at each corner in a session of its own
+.PHONY: clock-report clock-report-bad
+CLOCK_SPEF := $(HANDOFF_WORK)/routed.spef
+clock-report: $(CLOCK_SPEF) $(PNR_DIR)/final.def
+	@for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) $(PNR) -no_splash -threads 4 -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/clock_report_$$corner.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(PNR_DIR)/clock_report_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+clock-report-bad: $(CLOCK_SPEF) $(PNR_DIR)/final.def
+	@CLOCK_CORNER=SS CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_EXTRA_SDC=tests/cases/clock_report/late_aclk.sdc \
+	  $(PNR) -no_splash -threads 4 -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_report_bad.log 2>&1; \
+	  status=$$?; [ $$status -eq 1 ] || { echo "clock-report-bad: ended with $$status, not 1"; exit 1; }; \
+	  grep '^FAIL' $(PNR_DIR)/clock_report_bad.log; echo "clock-report-bad: the late aclk fails, as it must"
 
 # Continuous integration
 .PHONY: ci

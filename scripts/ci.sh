@@ -50,6 +50,9 @@ step route          make check-route
 step route-bad      make check-route-bad
 step equiv-final    make equiv EQUIV_NETLIST=build/pnr/final.v EQUIV_DIR=build/equiv-final
 step cells-final    make check-cells NETLIST=build/pnr/final.v
+step clock-report   make clock-report
+step clock-bad      make clock-report-bad
+step handoff        make handoff
 
 # Netlist simulations
 step scan-shift     make scan-shift
