@@ -1,3 +1,7 @@
-run,date,stage,lanes,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+run,date,stage,lanes,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2 (cells and macros),note
 synth-1,2026-12-22,synthesis,4,101196,63.5,0.0,-15.3,,,37557.6,"OpenSTA at SS with ideal clocks and no wires; the synthesis layout estimate misses clk by 36 ps; equivalence passed"
 synth-2,2026-12-22,synthesis,3,75138,40.4,0.0,-17.1,,,28219.7,"LANES = 3 as the build now sets it; OpenSTA at SS with ideal clocks and no wires; the synthesis layout estimate misses clk by 26 ps; equivalence passed"
+layout-1,2026-12-22,placement,4,119000,-101.7,-1144.5,,0,,,"first placement of synth-1; FMA first stage 757 ps of logic; global route without overflow"
+layout-2,2026-12-22,detailed route,3,89187,15.1,0.0,6.7,0,783,31591,"first route of synth-2; drc failed on M6.W.2 733, V7.M7.EN.1 48, V0.M1.AUX.3 2 (grid via stacks, M1 wires); fixed in the same run record, then drc 0"
+signoff-1,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"every design check passed; rtl failed on a stale pending row and record had no recorded run"
+signoff-2,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"SIGNOFF PASS, recorded to runs/signoff.csv; drop VDD 1.73%, VSS 1.59%; 221.4 mW"
