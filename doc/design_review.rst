@@ -99,7 +99,7 @@ each), and the unit testbenches are in ``tests/unit``.
        use the channels between the macro rows (52% of the rows at 62%
        utilization).
      - ``LANES`` = 3, with its floorplan placed and routed by the layout flow
-       (the ``LANES`` = 3 layout run in runs/). ``scripts/check_floorplan.tcl``
+       (runs layout-2 and signoff-2). ``scripts/check_floorplan.tcl``
        checks utilization, macro fields and orientation, pin sides and the
        16 + 1 chains in CI, and ``scripts/scan_shift.tcl`` shifts through all
        17 chains of the routed netlist.
@@ -130,7 +130,7 @@ each), and the unit testbenches are in ``tests/unit``.
      - The crossing uses M6 over the macros and M4 in the channels, and its
        track need is derived (about 640 of 889 horizontal tracks a lane at
        ``LANES`` = 3).
-     - The global route of the ``LANES`` = 3 layout run in runs/.
+     - The global route of run layout-2, with no overflow on any layer, and its congestion map (``make pnr-pictures``).
    * - S1
      - The result register overwritten before its beat left. Results were
        written when each lane finished. A lane that converges in one solve

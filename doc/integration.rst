@@ -11,7 +11,7 @@ show a sign-off pass, the views are those of the best routed layout. Its signals
 route on M1 to M7, and M8 and M9 carry its power, so the die routes nothing over
 it.
 
-The block has three solver lanes and 24 table macros. Its outline is 265.09 x
+The block has three solver lanes and 24 table macros. Its outline is 264.98 x
 177.39 um, as the layout flow derives it in the specification (Floorplan), and
 the LEF handed over is the reference.
 

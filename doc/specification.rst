@@ -607,7 +607,9 @@ core is sized so that cells and macros fill 62% of it, and it is inset 1.08 um
    * - outline
      - 265.09 x 177.39 um
 
-The floorplan therefore starts at 62.0% utilization.
+The floorplan therefore starts at 62.0% utilization. The signed-off build
+(run signoff-2) synthesized to 75,054 cells after the last RTL changes, and the
+same rule gave it a 262.82 x 175.23 um core in a 264.98 x 177.39 um outline.
 
 Macro fields and stripes
 ~~~~~~~~~~~~~~~~~~~~~~~~
