@@ -185,7 +185,7 @@ each), and the unit testbenches are in ``tests/unit``.
      - An ERROR result carries all currents +0, the segments as at the strobe
        and the failing solve's number. NOT_CONVERGED is clear, and HELD tells
        whether an earlier check of the step held a port.
-     - Run ``error_steps`` (non-finite voltages in solve 1, zero and negative
-       pivots after segment moves, each beat compared with the model) and the
-       errors vectors of ``tests/unit/lane``. A zero pivot in solve 1 and a NaN
-       table entry are not yet covered.
+     - Run ``error_steps`` (non-finite voltages, a zero first pivot and a NaN
+       entry of a loaded impedance matrix in solve 1, zero and negative pivots
+       after segment moves, each beat compared with the model) and the errors
+       vectors of ``tests/unit/lane``.

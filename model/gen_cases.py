@@ -914,9 +914,15 @@ def poison(builder, lane, port, segment, resistance):
     table.entries[segment][2] = resistance
 
 
+# Configuration 6 of error_steps: a signalling NaN with a small payload, so that only the exponent
+# and a low fraction bit tell it from an infinity.
+BAD_CONFIG = 6
+TABLE_NAN = 0x7F800005
+
+
 def case_error_steps():
-    builder = Builder("error_steps", "infinite and NaN voltages, zero and negative pivots, each followed by clean steps",
-                      16)
+    builder = Builder("error_steps", "infinite and NaN voltages, zero and negative pivots, a zero first pivot and "
+                      "a NaN matrix entry, each followed by clean steps", 16)
     builder.start_segments = [[port.base + 6 for port in builder.ports[lane]] for lane in range(LANES)]
     builder.segments = [list(segments) for segments in builder.start_segments]
 
@@ -928,6 +934,17 @@ def case_error_steps():
         top = builder.ports[lane][3].base + WINDOW - 1
         for segment in (top, top + 1):
             poison(builder, lane, 3, segment, f32(-2000.0))
+
+    # configuration 6 copies configuration 0. On even lanes its z00 cancels port 0's resistance at the
+    # start segment, and on odd lanes one coupling term below the diagonal is a NaN.
+    for lane in range(LANES):
+        matrix = [list(row) for row in builder.matrices[(lane, 0)]]
+        if lane % 2:
+            matrix[4][2] = TABLE_NAN
+        else:
+            start = builder.start_segments[lane][0]
+            matrix[0][0] = fp.negate(builder.ports[lane][0].entries[start][2])
+        builder.matrices[(lane, BAD_CONFIG)] = matrix
     builder.load_tables()
 
     def far(lane, port):
@@ -938,25 +955,46 @@ def case_error_steps():
             voltages = builder.choose(lane, 0, 2)
             bad = fp.CANONICAL_NAN if kind == 1 else (INFINITY if round_number % 2 == 0 else MINUS_INFINITY)
             voltages[(lane + round_number) % PORTS] = bad
-            return voltages
+            return 0, voltages
+        if kind == 4:
+            voltages = builder.choose(lane, 0, 2)
+            result = builder.try_lane(lane, BAD_CONFIG, voltages)
+            if result.flags != pm.FLAG_ERROR or result.count != 1:
+                raise RuntimeError("lane %d: configuration %d does not fail in solve 1" % (lane, BAD_CONFIG))
+            return BAD_CONFIG, voltages
         port = 0 if kind == 2 else 3
         voltages = builder.choose(lane, 0, 4, force={port: far(lane, port)}, flags=pm.FLAG_ERROR, attempts=300)
         result = builder.try_lane(lane, 0, voltages)
         if not result.flags & pm.FLAG_ERROR or result.count < 2:
             raise RuntimeError("lane %d: no pivot error after a segment walk" % lane)
+        return 0, voltages
+
+    def settled(lane):
+        """A clean step that leaves port 0 on its start segment, where configuration 6 cancels the pivot."""
+        start = builder.start_segments[lane][0]
+        force = {0: builder.ports[lane][0].middle(start)}
+        voltages = builder.choose(lane, 0, 2, force=force, attempts=150,
+                                  accept=lambda result: result.segments[0] == start)
+        if builder.try_lane(lane, 0, voltages).segments[0] != start:
+            raise RuntimeError("lane %d: port 0 does not settle on segment %d" % (lane, start))
         return voltages
 
-    # odd steps fail on every lane, each lane with another kind of error; NaN reaches the last lane in step 5
+    # Odd steps fail on every lane, each lane with another kind of error, and NaN reaches the last lane
+    # in step 5. Step 11 runs configuration 6, which fails in the first solve without a segment walk.
     edge = FIRST_STROBE
-    steps = 10
+    steps = 13
     for step in range(steps):
         for lane in range(LANES):
+            config = 0
             if step % 2:
                 round_number = step // 2
-                voltages = failing(lane, (round_number + lane - LANES) % 4, round_number)
+                kind = 4 if round_number == 5 else (round_number + lane - LANES) % 4
+                config, voltages = failing(lane, kind, round_number)
+            elif step == 10 and lane % 2 == 0:
+                voltages = settled(lane)
             else:
                 voltages = builder.choose(lane, 0, 2)
-            builder.beat(edge - 300 + 5 * lane, lane, 0, voltages)
+            builder.beat(edge - 300 + 5 * lane, lane, config, voltages)
         builder.strobe(edge, start_load=(step == 0))
         if step == 1:
             quiet_reads(builder, edge + 1200, [pm.REGISTER_ERROR_COUNT, pm.REGISTER_STATUS])
