@@ -38,3 +38,9 @@ Power (mW)                  221.4                221.4
 
 The drop, the power and the paths into and out of the macros rest on the abstract, typical-only
 SRAM model and are estimates. Not run: the release bars (``--release``).
+
+After this run the error_steps case gained a zero first pivot and a NaN matrix entry (commit
+52d85f7), with no change to the RTL, constraints or layout scripts. The function checks were run
+again on that commit (``signoff run ... --only lock,design,bench,coverage,mutants,gatesim``, 13
+minutes): all six passed, gate simulation included on the synthesized and the final netlist, with
+27 of 30 and 18 of 20 mutants caught and the same five survivors.

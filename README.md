@@ -21,7 +21,8 @@ layout of runs signoff-1 and signoff-2).*
 ## Targets and results
 
 Figures come from the whole sign-off run signoff-2 ([runs/signoff-2.rst](runs/signoff-2.rst)) on
-the build of commit 0ab9158 (RTL frozen at a95807b), and from the project's own checks on the same layout. Figures that rest
+the build of commit 0ab9158 (RTL frozen at a95807b), and from the project's own checks on the same layout.
+The function checks were run again, and passed, after the last test was added (commit 52d85f7). Figures that rest
 on the abstract, typical-only SRAM model are estimates.
 
 | Target (block requirements) | Result | Source |
@@ -60,8 +61,6 @@ Open points, none of which fails a check:
 - The SRAM model is abstract and typical only, so the macro paths, the power and the drop are
   estimates, and the block must be signed off again with a real memory's views.
 - Margins are thin: hold +7.8 ps at FF, setup +35.8 ps at SS.
-- The error beat (review S4) is tested for infinite and NaN inputs and for zero and negative pivots
-  after a segment walk, but not for a zero pivot in the first solve or a NaN table entry.
 - Five mutants survive that no port can show; the reasons are argued, not proved
   ([runs/mutants-1.rst](runs/mutants-1.rst)).
 - The hand-off timing models carry the 5% derate in their setup and hold arcs but not in their
