@@ -5,3 +5,4 @@ layout-1,2026-12-22,placement,4,119000,-101.7,-1144.5,,0,,,"first placement of s
 layout-2,2026-12-22,detailed route,3,89187,15.1,0.0,6.7,0,783,31591,"first route of synth-2; drc failed on M6.W.2 733, V7.M7.EN.1 48, V0.M1.AUX.3 2 (grid via stacks, M1 wires); fixed in the same run record, then drc 0"
 signoff-1,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"every design check passed; rtl failed on a stale pending row and record had no recorded run"
 signoff-2,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"SIGNOFF PASS, recorded to runs/signoff.csv; drop VDD 1.73%, VSS 1.59%; 221.4 mW"
+signoff-3,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"clean checkout of 3a969cb, make signoff alone: SIGNOFF PASS with the record check, project checks pass"

@@ -44,8 +44,9 @@ on the abstract, typical-only SRAM model are estimates.
 
 ## Status
 
-The block is signed off. The whole sign-off run signoff-2 gives SIGNOFF PASS on the build of commit
-0ab9158, with every check passed in both modes at the slow, typical and fast corners, and the
+The block is signed off. A clean checkout of commit 3a969cb built and signed off by `make signoff`
+alone gives SIGNOFF PASS (run signoff-3, [runs/signoff-3.rst](runs/signoff-3.rst)), as did the whole
+run signoff-2 on the same sources, with every check passed in both modes at the slow, typical and fast corners, and the
 project's own checks pass on the same layout: floorplan and scan targets, routing against the
 pending list, scan shift through all 17 chains, the four-state reset simulation, the cell list and
 SLVT share, the clock report and the feed points. `signoff/pending` is empty. The RTL is frozen at
