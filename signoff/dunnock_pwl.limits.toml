@@ -88,3 +88,8 @@ max = 1150
 [[goal]]
 figure = "bench_step_cycles"
 max = 1150
+
+# outline at RTL freeze: 264.98 x 177.39 um, 1.5:1, from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 47005
