@@ -573,20 +573,22 @@ netlist check fails on any removed cell and reports the SLVT share.
 Floorplan
 ---------
 
-The floorplan script (``flow/floorplan.tcl``) derives the outline, the macro
-fields and the stripes from the synthesized netlist and ``LANES``, and the
-power grid script (``flow/pdn.tcl``) builds the grid and the feed points. The
-figures below are those of the layout flow at ``LANES`` = 3, with the
-derivation that the scripts follow. The macro size comes from the abstract
-SRAM model, so the outline and the fields change when a real memory replaces
-it.
+The floorplan script (``flow/floorplan.tcl``) places the macro fields, the
+stripes and the pins by query from the netlist and ``LANES``, and the power
+grid script (``flow/pdn.tcl``) builds the grid and the feed points. The figures
+below are those of the layout flow at ``LANES`` = 3. The macro size comes from
+the abstract SRAM model, so the outline and the fields change when a real
+memory replaces it.
 
 Outline and core
 ~~~~~~~~~~~~~~~~
 
-The outline is a 1.5:1 rectangle with west and east as the short edges. The
-core is sized so that cells and macros fill 62% of it, and it is inset 1.08 um
-(four rows, twenty sites) from the outline.
+The outline is a 1.5:1 rectangle with west and east as the short edges, and the
+core is inset 1.08 um (four rows, twenty sites) from it. The outline was derived once, at RTL
+freeze, so that cells and macros fill 62% of the core, and it is now fixed: the
+die owner builds around it, and a new synthesis result must not move the die
+or the LEF by a few sites. The derivation from the frozen netlist (75,054
+synthesized cells) is:
 
 .. list-table::
    :header-rows: 1
@@ -597,19 +599,28 @@ core is sized so that cells and macros fill 62% of it, and it is inset 1.08 um
    * - macros
      - 24 x 702.24 um\ :sup:`2` = 16,854 um\ :sup:`2`
    * - standard cells (synthesized netlist)
-     - 11,708 um\ :sup:`2`
+     - 11,701 um\ :sup:`2`
    * - core at 62%
-     - 28,562 / 0.62 = 46,068 um\ :sup:`2`
-   * - core height, 46,068 / 1.5 to the square root, in 0.27 um rows
+     - 28,555 / 0.62 = 46,056 um\ :sup:`2`
+   * - core height, 46,056 / 1.5 to the square root, in 0.27 um rows
      - 649 rows, 175.23 um
-   * - core width, 46,068 / 175.23 in 0.054 um sites
-     - 4,869 sites, 262.93 um
-   * - outline
-     - 265.09 x 177.39 um
+   * - core width, 46,056 / 175.23 in 0.054 um sites
+     - 4,867 sites, 262.818 um
+   * - core box
+     - (1.08, 1.08) to (263.898, 176.31) um
+   * - die box
+     - (0, 0) to (264.978, 177.39) um, 47,004 um\ :sup:`2`
 
-The floorplan therefore starts at 62.0% utilization. The signed-off build
-(run signoff-2) synthesized to 75,054 cells after the last RTL changes, and the
-same rule gave it a 262.82 x 175.23 um core in a 264.98 x 177.39 um outline.
+The floorplan stage takes these boxes as fixed figures, reports the utilization
+that the netlist it reads gives in them, and stops outside 60% to 64%. The band
+is two points either side of 62%, about 920 um\ :sup:`2` of cells or 7% of the
+standard-cell area, which covers a local RTL fix or a change of synthesis
+settings. Below it the die would carry area that the block does not need. Above
+it the final utilization, which scan, the clock trees and timing repair raise by
+about 6.5 points (68.5% in run signoff-2), would pass 70%, where the rows beside
+the macros stop routing cleanly, and the outline must be derived again. The
+floorplan check (``make check-floorplan``) holds the die and core boxes to the
+figures above to the nanometre.
 
 Macro fields and stripes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,11 +657,11 @@ the spacing rule when closer.
      - 10 um port column, pair M4 and M5, pair S0 and S1
 
 A field is 2 x 41.47 + 1.08 = 84.02 um wide, so the logic field between the two
-is 262.93 - 2 x (10 + 84.02) = 74.9 um wide. The cell rows are cut around every
+is 262.82 - 2 x (10 + 84.02) = 74.77 um wide. The cell rows are cut around every
 macro with a 2 um halo. The pin channels hold no rows and lie under a hard
 blockage, so that the router has them to itself. The cells may use the logic
 field, the channels between the macro rows and the port columns, which give
-22,388 um\ :sup:`2` of rows for 11,708 um\ :sup:`2` of cells, a density of 52%.
+22,369 um\ :sup:`2` of rows for 11,701 um\ :sup:`2` of cells, a density of 52%.
 The logic field alone would be 89% full, which is why the channels between the
 macro rows are left to the cells.
 

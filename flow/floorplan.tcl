@@ -13,10 +13,19 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # Outline
-# The core is sized from the synthesized cells and the macros for 62% utilization, at
-# 1.5:1 with west and east as the short edges.
-set utilization 0.62
-set aspect 1.5
+# The outline is fixed at RTL freeze, so that a new synthesis result moves neither the die
+# nor the LEF. The specification (Floorplan) derives it from 62% utilization of the
+# frozen netlist: 649 rows by 4,867 sites, inset 1.08 um on every side.
+set die_box {0 0 264.978 177.39}
+set core_box {1.08 1.08 263.898 176.31}
+set utilization_band {60.0 64.0}
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
+source $track_file
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# Utilization of this netlist in the fixed core
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -34,28 +43,16 @@ set macro_master_db [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
 
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-
-# The margin is a whole number of rows and sites, so that rows and tracks stay in step.
-set margin 1.08
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-source $track_file
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows), utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $rows \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+# A netlist outside the band no longer fits the frozen outline as planned: the outline
+# must then be derived again and the die told.
+lassign $utilization_band lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+  error [format "floorplan: utilization %.1f%% is outside %.0f%% to %.0f%% in the fixed outline" $utilization $lowest $highest]
+}
 
 # Macro fields
 # Each lane owns a horizontal stripe, lane 0 at the north. In each field a stripe holds
@@ -70,6 +67,7 @@ set per_field [expr {4 * $lanes}]
 set pair_columns [expr {int(ceil($per_field / (2.0 * $macro_rows)))}]
 
 # Widths are whole sites, so that back-to-back macros abut without overlap.
+set site_width 0.054
 set macro_sites [expr {int(ceil($macro_width / $site_width - 1e-6))}]
 set channel_sites [expr {int(round($pin_channel / $site_width))}]
 set column_sites [expr {int(round($port_column / $site_width))}]
@@ -182,8 +180,7 @@ if {$density > 0.7} {
 # West and east carry the data ports on M4, the north edge the AXI target and its
 # clock and reset on M5. clk, rst_n and the scan ports enter at the middle of the
 # south edge, next to the root of the clock tree.
-set die_width [expr {$core_x1 + $margin}]
-set die_height [expr {$core_y1 + $margin}]
+set die_width [lindex $die_box 2]
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -100,13 +100,33 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 || { grep -v '^\[' $(PNR_DIR)/check_floorplan.log; exit 1; }
 	@grep -v '^\[' $(PNR_DIR)/check_floorplan.log | grep -v '^chain'
 
-# The same check must refuse settings that let signals onto M8 and M9
-check-floorplan-bad: $(PNR_DIR)/2_place.odb
+# The same check must refuse settings that let signals onto M8 and M9, and a die that
+# differs from the frozen outline; the floorplan stage must refuse a netlist outside its
+# utilization band
+check-floorplan-bad: $(PNR_DIR)/2_place.odb $(NETLIST)
 	@if FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/2_place.def \
-	  LAYOUT_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
+	  LAYOUT_SETTINGS=tests/cases/check_floorplan/signals_on_supply_layers.tcl \
 	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan passed bad settings"; exit 1; \
-	else grep '^FAIL' $(PNR_DIR)/check_floorplan_bad.log; echo "check-floorplan refuses tests/cases/check_floorplan_bad_settings.tcl"; fi
+	else grep '^FAIL' $(PNR_DIR)/check_floorplan_bad.log; echo "check-floorplan refuses tests/cases/check_floorplan/signals_on_supply_layers.tcl"; fi
+	@sed -f tests/cases/check_floorplan/wider_die.sed $(PNR_DIR)/2_place.def > $(PNR_DIR)/wider_die.def
+	@if FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/wider_die.def LAYOUT_SETTINGS=$(FLOW_SETTINGS) \
+	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_outline_bad.log 2>&1; then \
+	  echo "check-floorplan passed a die one site wider"; exit 1; \
+	elif ! grep -q '^FAIL: die box' $(PNR_DIR)/check_floorplan_outline_bad.log; then \
+	  echo "check-floorplan failed the wider die for another reason"; cat $(PNR_DIR)/check_floorplan_outline_bad.log; exit 1; \
+	else grep '^FAIL' $(PNR_DIR)/check_floorplan_outline_bad.log; echo "check-floorplan refuses tests/cases/check_floorplan/wider_die.sed"; fi
+	@rm -f $(PNR_DIR)/wider_die.def
+	@mkdir -p $(PNR_DIR)/larger_flops
+	@sed -f tests/cases/check_floorplan/larger_flops.sed $(NETLIST) > $(PNR_DIR)/larger_flops/netlist.v
+	@if PNR_DIR=$(PNR_DIR)/larger_flops NETLIST=$(PNR_DIR)/larger_flops/netlist.v \
+	  $(PNR) $(PNR_FLAGS) flow/floorplan.tcl > $(PNR_DIR)/larger_flops/floorplan.log 2>&1; then \
+	  echo "the floorplan stage took a netlist outside its utilization band"; exit 1; \
+	elif ! grep -q 'is outside 60% to 64%' $(PNR_DIR)/larger_flops/floorplan.log; then \
+	  echo "the floorplan stage failed the larger netlist for another reason"; tail $(PNR_DIR)/larger_flops/floorplan.log; exit 1; \
+	else grep -E '^floorplan: (cells|utilization)' $(PNR_DIR)/larger_flops/floorplan.log; \
+	  echo "the floorplan stage refuses tests/cases/check_floorplan/larger_flops.sed"; fi
+	@rm -rf $(PNR_DIR)/larger_flops
 
 # Router DRC, open nets and final slack, against the pending list
 check-route: $(PNR_DIR)/5_final.odb

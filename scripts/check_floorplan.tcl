@@ -56,10 +56,14 @@ close $channel
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-check [expr {abs($utilization - 62.0) <= 0.5}] [format "utilization at the floorplan %.2f%% of %.0f um2 (target 62%%, %d cells)" $utilization $core_area $components]
+check [expr {$utilization >= 60.0 && $utilization <= 64.0}] [format "utilization at the floorplan %.2f%% of %.0f um2 (62%% at freeze, band 60%% to 64%%, %d cells)" $utilization $core_area $components]
 
-# Outline
+# Frozen outline, as the specification gives it (Floorplan)
 set die [$block getDieArea]
+set die_figures [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [um $value]}]
+set core_figures [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
+check [expr {$die_figures eq {0.000 0.000 264.978 177.390}}] "die box $die_figures (0 0 264.978 177.390)"
+check [expr {$core_figures eq {1.080 1.080 263.898 176.310}}] "core box $core_figures (1.080 1.080 263.898 176.310)"
 set ratio [expr {double([$core dx]) / [$core dy]}]
 check [expr {abs($ratio - 1.5) <= 0.01}] [format "core %.2f x %.2f um, ratio %.3f (1.5, west and east short)" [um [$core dx]] [um [$core dy]] $ratio]
 
