@@ -132,8 +132,8 @@ lappend chains [serpentine [dict get $domain_flops aclk]]
 # port, which replaces the tie that synthesis left there. Chains invert at every stage
 # (SDFH has only QN), which the shift test allows for.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-# SE pins go behind the port buffer of scan_en, which repair_design then grows into the
-# scan enable's own buffer tree.
+# SE pins go behind the port buffer of scan_en for now; the scan enable tree is built
+# after timing-driven placement, below.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set port_loads [$scan_enable getITerms]
 if {[llength $port_loads] == 1} {
@@ -215,10 +215,109 @@ global_placement -timing_driven -density 0.65 -skip_initial_place
 estimate_parasitics -placement
 report_stage 2_global_place
 
+# Scan enable tree
+# Both modes hold scan_en constant, so no repair sees its timing, and left to
+# repair_design its 19,000 loads became a chain of about 20 buffers. The tree is built
+# here instead, from the south-edge pin. Every SE and clock-gate test-enable pin is
+# gathered through the buffers and inverter pairs that synthesis, buffer_ports and the
+# timing-driven placer left, and those cells are removed. The loads are then split into
+# quadrants at the medians until a group has at most 24 pins (about 30 fF with its
+# wire). Each group and each node gets a buffer at its centroid, and the tree's cells
+# and nets are kept from later repair.
+set scan_enable_port [$block findBTerm scan_en]
+set frontier [list [list [$scan_enable_port getNet] 0]]
+set scan_enable_loads {}
+set old_buffers {}
+while {[llength $frontier] > 0} {
+  lassign [lindex $frontier 0] net inverted
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master_name]} {
+      lappend old_buffers $inst
+      lappend frontier [list [[$inst findITerm Y] getNet] $inverted]
+    } elseif {[regexp {^(INV|CKINV)} $master_name]} {
+      lappend old_buffers $inst
+      lappend frontier [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      error "scan enable: [$inst getName] takes scan_en inverted"
+    } else {
+      lappend scan_enable_loads $iterm
+    }
+  }
+}
+set old_nets [lmap inst $old_buffers {[$inst findITerm Y] getNet}]
+foreach inst $old_buffers {
+  odb::dbInst_destroy $inst
+}
+
+set tree_nodes 0
+proc scan_enable_node {loads level} {
+  global tree_nodes block db
+  set count [llength $loads]
+  if {$count <= 24} {
+    set children $loads
+    set master BUFx6f_ASAP7_75t_R
+  } else {
+    set parts [expr {min(4, int(ceil($count / 24.0)))}]
+    set halves [list $loads]
+    if {$parts > 2} {
+      set by_x [lsort -integer -index 1 $loads]
+      set half [expr {$count / 2}]
+      set halves [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+    }
+    set groups {}
+    foreach group $halves {
+      set by_y [lsort -integer -index 2 $group]
+      set half [expr {[llength $by_y] / 2}]
+      lappend groups [lrange $by_y 0 [expr {$half - 1}]] [lrange $by_y $half end]
+    }
+    set children [lmap group $groups {scan_enable_node $group [expr {$level + 1}]}]
+    set master BUFx8_ASAP7_75t_R
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap child $children {lindex $child 1}]] / double([llength $children]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap child $children {lindex $child 2}]] / double([llength $children]))}]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] scan_enable_buffer_${level}_$tree_nodes]
+  set net [odb::dbNet_create $block scan_enable_${level}_$tree_nodes]
+  incr tree_nodes
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach child $children {
+    [lindex $child 0] connect $net
+  }
+  return [list [$buffer findITerm A] $x $y]
+}
+
+set entries {}
+foreach iterm $scan_enable_loads {
+  set box [[$iterm getInst] getBBox]
+  lappend entries [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [scan_enable_node $entries 1] tree_input
+set port_net [$scan_enable_port getNet]
+lassign [$scan_enable_port getFirstPinLocation] found port_x port_y
+set root [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] scan_enable_root]
+$root setLocation $port_x [expr {$port_y + 3 * $dbu}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $port_net
+set root_net [odb::dbNet_create $block scan_enable_root]
+[$root findITerm Y] connect $root_net
+$tree_input connect $root_net
+foreach net $old_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+connect_supplies
+set_dont_touch [get_nets scan_enable_*]
+set_dont_touch [get_cells scan_enable_*]
+puts "scan enable: [llength $scan_enable_loads] loads, [llength $old_buffers] buffers removed, [expr {$tree_nodes + 1}] tree buffers"
+
 # Repair and legalization
-# repair_design also builds the scan_en buffer tree, which the case analysis leaves
-# untimed but not unbuffered. A first setup repair here lets the tree start from paths
-# that fit the period.
+# A first setup repair here lets the tree start from paths that fit the period.
 repair_design
 repair_timing -setup -setup_margin 10
 detailed_placement
