@@ -104,6 +104,7 @@ signoff-early: $(SYNTH_NETLIST)
 include flow/flow.mk
 include flow/handoff.mk
 
+
 include tests/tests.mk
 include tests/netlist.mk
 
@@ -123,7 +124,7 @@ check-sources: $(PNR_DIR)/1_pdn.odb
 # Whole sign-off from the sources, then the project's own checks on the final layout
 signoff: pnr check-sources
 	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report
+	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
 # Clock insertion delay and skew of the routed block, at each corner in a session of its own
@@ -141,6 +142,21 @@ clock-report-bad: $(CLOCK_SPEF) $(PNR_DIR)/final.def
 	  $(PNR) -no_splash -threads 4 -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_report_bad.log 2>&1; \
 	  status=$$?; [ $$status -eq 1 ] || { echo "clock-report-bad: ended with $$status, not 1"; exit 1; }; \
 	  grep '^FAIL' $(PNR_DIR)/clock_report_bad.log; echo "clock-report-bad: the late aclk fails, as it must"
+
+# Scan enable arrival, slew and settle time of the routed block, at each corner
+.PHONY: scan-enable-report scan-enable-report-bad
+scan-enable-report: $(CLOCK_SPEF) $(PNR_DIR)/final.def
+	@for corner in SS FF; do \
+	  SCAN_CORNER=$$corner SCAN_SPEF=$(CLOCK_SPEF) $(PNR) -no_splash -threads 4 -exit scripts/scan_enable_report.tcl \
+	    > $(PNR_DIR)/scan_enable_$$corner.log 2>&1; status=$$?; \
+	  grep -E "^(SS|FF|pass|FAIL|scan_enable)" $(PNR_DIR)/scan_enable_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+scan-enable-report-bad: $(CLOCK_SPEF) $(PNR_DIR)/final.def
+	@SCAN_CORNER=SS SCAN_SPEF=$(CLOCK_SPEF) SCAN_EXTRA_SDC=tests/cases/scan_enable/heavy_tree.sdc \
+	  $(PNR) -no_splash -threads 4 -exit scripts/scan_enable_report.tcl > $(PNR_DIR)/scan_enable_bad.log 2>&1; \
+	  status=$$?; [ $$status -eq 1 ] || { echo "scan-enable-report-bad: ended with $$status, not 1"; exit 1; }; \
+	  grep '^FAIL' $(PNR_DIR)/scan_enable_bad.log; echo "scan-enable-report-bad: the loaded tree fails, as it must"
 
 # Continuous integration
 .PHONY: ci

@@ -52,6 +52,8 @@ step equiv-final    make equiv EQUIV_NETLIST=build/pnr/final.v EQUIV_DIR=build/e
 step cells-final    make check-cells NETLIST=build/pnr/final.v
 step clock-report   make clock-report
 step clock-bad      make clock-report-bad
+step scan-enable   make scan-enable-report
+step scan-enable-bad make scan-enable-report-bad
 step handoff        make handoff
 
 # Netlist simulations
