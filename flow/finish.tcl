@@ -2,7 +2,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage $pnr_dir/4_route.odb
+load_stage $pnr_dir/4_eco.odb
 
 # Checks
 # A signal net with two or more pins and no wire counts as unrouted.

@@ -32,7 +32,7 @@ define run_stage
 	@$(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final pnr-gds pnr-pictures \
+.PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-eco pnr-final pnr-gds pnr-pictures \
   check-floorplan check-floorplan-bad check-route check-route-bad pnr-early FORCE
 FORCE:
 
@@ -42,6 +42,7 @@ pnr-pdn: $(PNR_DIR)/1_pdn.odb
 pnr-place: $(PNR_DIR)/2_place.odb
 pnr-cts: $(PNR_DIR)/3_cts.odb
 pnr-route: $(PNR_DIR)/4_route.odb
+pnr-eco: $(PNR_DIR)/4_eco.odb
 pnr-final: $(PNR_DIR)/5_final.odb
 pnr-gds: $(PNR_DIR)/final.gds
 pnr-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
@@ -77,8 +78,14 @@ $(PNR_DIR)/stamps/route: $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/stamps/route
 	$(call run_stage,route)
 
+# Hold ECO at the fast corner alone, on the routed database
+$(PNR_DIR)/stamps/eco: $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/eco.tcl FORCE
+	$(stamp)
+$(PNR_DIR)/4_eco.odb: $(PNR_DIR)/stamps/eco
+	$(call run_stage,eco)
+
 # Final database, DEF and netlist
-$(PNR_DIR)/stamps/finish: $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/finish.tcl FORCE
+$(PNR_DIR)/stamps/finish: $(PNR_DIR)/4_eco.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/finish.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/stamps/finish
 	$(call run_stage,finish)

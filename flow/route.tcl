@@ -27,15 +27,7 @@ save_stage 4_global_route
 detailed_route -output_drc $pnr_dir/4_route_drc.rpt -verbose 1
 
 # Fill
-# Fillers come in every threshold, since a gap takes the implant of its neighbours.
-# FILLERxp5 has no Liberty view, so no list bars it, and it closes one-site gaps.
-set fillers {}
-foreach vt $thresholds {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+place_fillers
 connect_supplies
 check_placement
 

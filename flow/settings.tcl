@@ -123,6 +123,20 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Fill
+# Fillers come in every threshold, since a gap takes the implant of its neighbours.
+# FILLERxp5 has no Liberty view, so no list bars it, and it closes one-site gaps.
+proc place_fillers {} {
+  global thresholds
+  set fillers {}
+  foreach vt $thresholds {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+}
+
 proc save_stage {name} {
   global pnr_dir
   write_db $pnr_dir/$name.odb
