@@ -303,7 +303,9 @@ set root [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] scan_enab
 $root setLocation $port_x [expr {$port_y + 3 * $dbu}]
 $root setPlacementStatus PLACED
 [$root findITerm A] connect $port_net
-set root_net [odb::dbNet_create $block scan_enable_root]
+# The root's output net takes a name of its own, because a Verilog netlist can't
+# hold a net and an instance of the same name.
+set root_net [odb::dbNet_create $block scan_enable_trunk]
 [$root findITerm Y] connect $root_net
 $tree_input connect $root_net
 foreach net $old_nets {
