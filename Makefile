@@ -103,7 +103,7 @@ signoff-early: $(SYNTH_NETLIST)
 # Layout and tests
 include flow/flow.mk
 include flow/handoff.mk
-
+include flow/paths.mk
 
 include tests/tests.mk
 include tests/netlist.mk
@@ -124,7 +124,7 @@ check-sources: $(PNR_DIR)/1_pdn.odb
 # Whole sign-off from the sources, then the project's own checks on the final layout
 signoff: pnr check-sources
 	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report
+	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
 # Clock insertion delay and skew of the routed block, at each corner in a session of its own

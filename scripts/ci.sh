@@ -54,6 +54,7 @@ step clock-report   make clock-report
 step clock-bad      make clock-report-bad
 step scan-enable   make scan-enable-report
 step scan-enable-bad make scan-enable-report-bad
+step paths-cases    make worst-paths-cases
 step handoff        make handoff
 
 # Netlist simulations

@@ -1,0 +1,2 @@
+# Macro table without its write rows
+/^write\t/d
