@@ -24,8 +24,165 @@ read_spef $out_dir/work/routed.spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# Views
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+# Raw model
+# The writer leaves every derate out of the clock-to-output and clock tree arcs, while
+# its setup and hold arcs carry them. The raw model is corrected below.
+set raw_model $out_dir/work/${design}_$corner.raw.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $raw_model
+
+# Derates of the view SDC
+set derate_lines {}
+set factors [dict create]
+set channel [open $view_sdc]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s*set_timing_derate\s} $line]} continue
+  lappend derate_lines $line
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*$} $line -> side factor kind]} {
+    dict set factors $side $kind $factor
+  }
+}
+close $channel
+foreach side {early late} {
+  if {![dict exists $factors $side cell] || ![dict exists $factors $side net]
+      || [dict get $factors $side cell] != [dict get $factors $side net]} {
+    error "handoff: $view_sdc needs one $side derate for all cells and nets"
+  }
+  set design_factor($side) [dict get $factors $side cell]
+}
+
+proc set_derates {lines {factor ""}} {
+  foreach line $lines {
+    if {$factor ne ""} {
+      regsub {(-early|-late)\s+[0-9.]+} $line "\\1 $factor" line
+    }
+    uplevel #0 $line
+  }
+}
+
+# Output arrivals with and without derates
+# Paths through the table macros take a larger factor than the rest. Their share is the
+# part of each derated arrival that the design factor does not explain, and it is added
+# to that port's tables as a constant.
+proc output_arrivals {} {
+  set arrivals [dict create]
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ne "output"} continue
+    foreach key {max_rise max_fall min_rise min_fall} {
+      dict set arrivals [get_full_name $port] $key [get_property $port arrival_$key]
+    }
+  }
+  return $arrivals
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+set derated [output_arrivals]
+set_derates $derate_lines 1.0
+set underated [output_arrivals]
+set_derates $derate_lines
+
+set macro_share [dict create]
+dict for {port values} $derated {
+  foreach key [dict keys $values] {
+    set late [expr {[string match max_* $key] ? "late" : "early"}]
+    set with [dict get $values $key]
+    set without [dict get $underated $port $key]
+    if {[finite $with] && [finite $without]} {
+      dict set macro_share $port $key [expr {$with - $design_factor($late) * $without}]
+    }
+  }
+}
+
+# Corrected model
+# Each clock-to-output table is scaled by the design factor of its side (the groups with
+# an sdf_cond hold the early times) and takes its port's macro share. The clock tree
+# tables are scaled alone, since no macro clocks a register. Pulse width and period
+# checks are left as written.
+proc scale_values {line factor offset} {
+  if {![regexp {^([^"]*)"([^"]*)"([^"]*)$} $line -> head body tail]} {
+    error "handoff: unexpected table line '$line'"
+  }
+  set numbers [lmap value [split $body ,] {format %.2f [expr {$value * $factor + $offset}]}]
+  return "$head\"[join $numbers ,]\"$tail"
+}
+
+set channel [open $raw_model]
+set raw_lines [split [read $channel] \n]
+close $channel
+
+set model_lines {}
+set model_clocks [dict create]
+set corrected [dict create clock_to_output 0 clock_tree 0]
+set pin ""
+set table ""
+set in_values 0
+foreach line $raw_lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set type ""
+    set early 0
+    set clock ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    if {$type in {setup_rising hold_rising rising_edge}} {
+      dict lappend model_clocks $pin $clock
+    }
+    if {$type eq "rising_edge"} {
+      dict incr corrected clock_to_output
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+      dict incr corrected clock_tree
+    } elseif {$type in {falling_edge setup_falling hold_falling}} {
+      error "handoff: $pin has a $type arc, which the correction does not cover"
+    }
+  } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+    set early 1
+  } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table]} {
+  } elseif {[regexp {^\s*comment\s*:\s*"";} $line]} {
+    set line [format {  comment : "clock-to-output and clock tree arcs carry the derates, early %s and late %s, and the table macros' share";} \
+      $design_factor(early) $design_factor(late)]
+  }
+  if {[regexp {^\s*values\(} $line]} {
+    set in_values 1
+  }
+  if {$in_values && $table in {cell_rise cell_fall}} {
+    set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    if {$type eq "rising_edge"} {
+      set side [expr {$early ? "early" : "late"}]
+      set key [expr {$early ? "min" : "max"}]_$edge
+      if {![dict exists $macro_share $pin $key]} {
+        error "handoff: $pin has a clock-to-output arc but no timed path"
+      }
+      set line [scale_values $line $design_factor($side) [dict get $macro_share $pin $key]]
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+      set side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
+      set line [scale_values $line $design_factor($side) 0]
+    }
+  }
+  if {$in_values && [string match {*);*} $line]} {
+    set in_values 0
+  }
+  lappend model_lines $line
+}
+dict for {pin clocks} $model_clocks {
+  if {[llength [lsort -unique $clocks]] != 1} {
+    error "handoff: $pin has arcs to [join [lsort -unique $clocks] { and }]"
+  }
+  dict set model_clocks $pin [lindex $clocks 0]
+}
+if {[dict get $corrected clock_to_output] == 0} {
+  error "handoff: the raw model has no clock-to-output arc to correct"
+}
+
+set channel [open $out_dir/${design}_$corner.lib w]
+puts -nonewline $channel [join $model_lines \n]
+close $channel
+set largest_share [tcl::mathfunc::max 0 {*}[lmap value [concat {*}[dict values $macro_share]] {
+  expr {[string is double -strict $value] ? abs($value) : 0}
+}]]
+puts [format "handoff %s: model with %d clock-to-output and %d clock tree arcs corrected, derates %s and %s, largest macro share %.2f ps" \
+  $corner [dict get $corrected clock_to_output] [dict get $corrected clock_tree] $design_factor(early) $design_factor(late) $largest_share]
 
 # Netlist, slow session only
 # Fillers, decaps and taps are left out, as the die's netlist expects.
@@ -85,30 +242,46 @@ if {$corner eq "slow"} {
 }
 
 # Flat figures for the model check
-# The worst west input and east output are timed again with no external delay, against
-# the clock edge at the block's pin, which is how the model's arcs are measured.
-set input_port [get_full_name [[lindex [find_timing_paths -from [get_ports {west_data[*] west_valid west_strobe}] \
-  -path_delay max -group_path_count 1 -sort_by_slack] 0] startpoint]]
-set output_port [get_full_name [[lindex [find_timing_paths -to [get_ports {east_data[*] east_valid}] \
-  -path_delay max -group_path_count 1 -sort_by_slack] 0] endpoint]]
+# Every port of the model is timed again against the clock edge at its pin with no
+# external delay, which is how the model's arcs are measured. The model writer turns
+# the resets' path delays into plain setup arcs and keeps their hold false paths, so
+# the setup side of every exception from an input is taken back here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set ports [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
+foreach port $ports {
+  if {$port in $clock_ports || ![dict exists $model_clocks $port]} continue
+  set object [get_ports $port]
+  if {[get_property $object direction] eq "input"} {
+    set_input_delay 0 -clock [dict get $model_clocks $port] $object
+  } else {
+    set_output_delay 0 -clock [dict get $model_clocks $port] $object
+  }
+}
+unset_path_exceptions -setup -from [all_inputs]
 
-set_input_delay 0 -clock clk [get_ports $input_port]
-set_output_delay 0 -clock clk [get_ports $output_port]
-
-proc port_slack {direction port delay} {
-  set paths [find_timing_paths -$direction [get_ports $port] -path_delay $delay -group_path_count 1 -sort_by_slack]
-  return [format %.2f [expr {[[lindex $paths 0] slack] * 1e12}]]
+proc port_slack {port side} {
+  set slack [get_property [get_ports $port] slack_$side]
+  return [expr {[finite $slack] ? [format %.3f $slack] : "none"}]
 }
 
-set figures [list \
-  "input $input_port setup [port_slack from $input_port max] hold [port_slack from $input_port min]" \
-  "output $output_port setup [port_slack to $output_port max] hold [port_slack to $output_port min]"]
 set channel [open $out_dir/work/flat_$corner.txt w]
-puts $channel [join $figures \n]
+puts $channel "# port direction clock setup_ps hold_ps, $corner corner, no external delay"
+set timed 0
+foreach port $ports {
+  if {$port in $clock_ports} continue
+  set clock [expr {[dict exists $model_clocks $port] ? [dict get $model_clocks $port] : "-"}]
+  set setup [port_slack $port max]
+  set hold [port_slack $port min]
+  if {$setup ne "none" || $hold ne "none"} { incr timed }
+  puts $channel "$port [get_property [get_ports $port] direction] $clock $setup $hold"
+}
 close $channel
-puts "handoff $corner: [join $figures {; }]"
+puts "handoff $corner: flat figures of $timed timed ports in $out_dir/work/flat_$corner.txt"
 
-report_checks -from [get_ports $input_port] -path_delay min_max -format full_clock_expanded -digits 2 \
+report_checks -path_delay min_max -format full_clock_expanded -digits 2 -group_path_count 3 \
   > $out_dir/work/flat_$corner.rpt
-report_checks -to [get_ports $output_port] -path_delay min_max -format full_clock_expanded -digits 2 \
-  >> $out_dir/work/flat_$corner.rpt

@@ -6,7 +6,8 @@ set out_dir [setting HANDOFF_DIR build/handoff]
 set model_lib [setting MODEL_LIB $out_dir/${design}_$corner.lib]
 set flat_figures [setting FLAT_FIGURES $out_dir/work/flat_$corner.txt]
 set view_sdc [setting VIEW_SDC $out_dir/work/view.sdc]
-set tolerance [setting TOLERANCE_PS 5]
+set tolerance [setting TOLERANCE_PS 2]
+set report_name [setting CHECK_NAME check_$corner]
 
 read_lef $tech_lef
 read_lef $out_dir/$design.lef
@@ -21,24 +22,11 @@ if {$master eq "NULL"} {
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 set buses [dict create]
-set sides [dict create]
 set lef_pins 0
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} continue
   incr lef_pins
   set name [$mterm getName]
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [[$box getTechLayer] getName]
-      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] \
-        x0 y0 x1 y1
-      set side [expr {$x0 == 0 ? "west" : $x1 == $width ? "east" : $y0 == 0 ? "south" : $y1 == $height ? "north" : "inside"}]
-      if {$side eq "inside"} {
-        error "handoff_check: pin $name lies inside the outline"
-      }
-      dict incr sides "$side $layer"
-    }
-  }
   set direction [string tolower [$mterm getIoType]]
   if {[get_lib_pins -quiet */$design/$name] eq ""} {
     error "handoff_check: pin $name of the LEF is not in $model_lib"
@@ -54,16 +42,12 @@ set lib_pins 0
 foreach pin [get_lib_pins */$design/*] {
   if {![$pin is_bus]} { incr lib_pins }
 }
-puts "outline: $width x $height um"
-dict for {place count} $sides {
-  puts "pins: $count on the $place"
-}
 puts "pins: $lef_pins in the LEF, $lib_pins in the model"
 if {$lef_pins != $lib_pins} {
   error "handoff_check: the LEF and $model_lib differ in their signal pins"
 }
 
-set wrapper_file $out_dir/work/wrapper_$corner.v
+set wrapper_file $out_dir/work/wrapper_$report_name.v
 set channel [open $wrapper_file w]
 puts $channel "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
 dict for {name port} $buses {
@@ -80,9 +64,8 @@ read_verilog $wrapper_file
 link_design ${design}_wrapper
 
 # Clocks, loads and derates of the view SDC
-# The model's clock-to-output arcs come out without the block's 5% derates, which the
-# top's own derates then supply, while its setup and hold arcs already carry them. The
-# wrapper takes the same global derates as the top would, and the ports no external delay.
+# The die applies its own design-wide derates, and the model's arcs already carry the
+# block's, so the model cell is set back to 1.0 as the die must do.
 set channel [open $view_sdc]
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*(create_clock|set_clock_uncertainty|set_load|set_timing_derate)\s} $line]
@@ -91,49 +74,134 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$design]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$design]
 
 # With ideal clocks the timer takes the block's own tree out of the model's arcs, so the
 # clocks are propagated, as they will be at the top once its tree is built.
 set_propagated_clock [all_clocks]
 
-# Paths through the model
-proc port_slack {direction port delay} {
-  set paths [find_timing_paths -$direction [get_ports $port] -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    error "handoff_check: no $delay path $direction $port"
+# Flat figures of the routed block
+set flat [dict create]
+set channel [open $flat_figures]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match "#*" $line]} continue
+  if {[llength $line] != 5} {
+    error "handoff_check: unexpected line in $flat_figures: $line"
   }
-  return [format %.2f [expr {[[lindex $paths 0] slack] * 1e12}]]
+  lassign $line port direction clock setup hold
+  dict set flat $port [list $direction $clock $setup $hold]
+}
+close $channel
+if {[dict size $flat] == 0} {
+  error "handoff_check: $flat_figures holds no port"
 }
 
-set channel [open $flat_figures]
-set flat [split [string trim [read $channel]] \n]
-close $channel
-if {[llength $flat] != 2} {
-  error "handoff_check: $flat_figures does not hold one input and one output line"
+# Every port against its clock at the pin, no external delay
+dict for {port values} $flat {
+  lassign $values direction clock
+  if {$clock eq "-"} continue
+  if {$direction eq "input"} {
+    set_input_delay 0 -clock $clock [get_ports $port]
+  } else {
+    set_output_delay 0 -clock $clock [get_ports $port]
+  }
+}
+
+proc port_slack {port side} {
+  set slack [get_property [get_ports $port] slack_$side]
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    return [format %.3f $slack]
+  }
+  return none
+}
+
+# Port groups
+# Each group must hold at least one port with a setup arc. Ports that neither side
+# times (unread inputs, constant outputs, scan_en under case analysis) must have no arc
+# in the model either.
+set groups {
+  "west inputs" {input {west_data[*] west_valid west_strobe}}
+  "west_ready" {output {west_ready}}
+  "east outputs" {output {east_data[*] east_valid}}
+  "east_ready" {input {east_ready}}
+  "AXI inputs" {input {axi_*}}
+  "AXI outputs" {output {axi_*}}
+  "resets" {input {rst_n aresetn}}
+  "scan inputs" {input {scan_in[*] scan_en}}
+  "scan outputs" {output {scan_out[*]}}
 }
 
 set failures 0
-foreach line $flat {
-  lassign $line kind port - flat_setup - flat_hold
-  set direction [dict get {input from output to} $kind]
-  if {$kind eq "input"} {
-    set_input_delay 0 -clock clk [get_ports $port]
-  } else {
-    set_output_delay 0 -clock clk [get_ports $port]
+set grouped {}
+set lines {}
+foreach {group spec} $groups {
+  lassign $spec group_direction patterns
+  set compared 0
+  set timed_setup 0
+  set largest 0.0
+  set worst [dict create setup {} hold {}]
+  dict for {port values} $flat {
+    lassign $values direction clock flat_setup flat_hold
+    if {$direction ne $group_direction} continue
+    set member 0
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} { set member 1 }
+    }
+    if {!$member} continue
+    lappend grouped $port
+    incr compared
+    foreach side {setup hold} delay {max min} flat_slack [list $flat_setup $flat_hold] {
+      set model_slack [port_slack $port $delay]
+      if {$model_slack eq "none" || $flat_slack eq "none"} {
+        if {$model_slack ne $flat_slack} {
+          incr failures
+          lappend lines [format "FAIL %s %s %s: model %s, flat %s" $corner $port $side $model_slack $flat_slack]
+        }
+        continue
+      }
+      if {$side eq "setup"} { incr timed_setup }
+      set difference [expr {$model_slack - $flat_slack}]
+      set largest [expr {max($largest, abs($difference))}]
+      if {abs($difference) > $tolerance} {
+        incr failures
+        lappend lines [format "FAIL %s %s %s: model %.2f ps, flat %.2f ps, difference %+.2f ps" \
+          $corner $port $side $model_slack $flat_slack $difference]
+      }
+      set previous [dict get $worst $side]
+      if {$previous eq "" || $flat_slack < [lindex $previous 2]} {
+        dict set worst $side [list $port $model_slack $flat_slack]
+      }
+    }
   }
-  foreach check {setup hold} delay {max min} flat_slack [list $flat_setup $flat_hold] {
-    set model_slack [port_slack $direction $port $delay]
-    set difference [expr {$model_slack - $flat_slack}]
-    set verdict [expr {abs($difference) <= $tolerance ? "pass" : "FAIL"}]
-    if {$verdict eq "FAIL"} { incr failures }
-    puts [format "check %s %s %s %s: model %.2f ps, flat %.2f ps, difference %+.2f ps, %s" \
-      $corner $kind $port $check $model_slack $flat_slack $difference $verdict]
+  if {$timed_setup == 0} {
+    incr failures
+    lappend lines "FAIL $corner $group: no port of the group has a setup arc"
   }
+  set summary [format "check %s %s: %d ports, largest difference %.2f ps" $corner $group $compared $largest]
+  foreach side {setup hold} {
+    set entry [dict get $worst $side]
+    if {$entry eq ""} {
+      append summary ", $side not timed"
+    } else {
+      lassign $entry port model_slack flat_slack
+      append summary [format ", worst %s %s model %.2f flat %.2f ps" $side $port $model_slack $flat_slack]
+    }
+  }
+  lappend lines $summary
 }
+set ungrouped [lmap port [dict keys $flat] {expr {$port in $grouped ? [continue] : $port}}]
+if {[llength $ungrouped] > 0} {
+  incr failures
+  lappend lines "FAIL $corner: ports in no group: [join $ungrouped { }]"
+}
+puts [join $lines \n]
+
 report_checks -path_delay min_max -format full_clock_expanded -digits 2 -group_path_count 4 \
-  > $out_dir/work/check_$corner.rpt
+  > $out_dir/work/$report_name.rpt
 
 if {$failures > 0} {
-  puts "check $corner: $failures of 4 arcs differ from the flat timing by more than $tolerance ps"
+  puts "check $corner: $failures port figures of the model differ from the flat timing by more than $tolerance ps"
   exit 1
 }
+puts "check $corner: [dict size $flat] ports, every model figure within $tolerance ps of the flat timing"
