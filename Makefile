@@ -122,8 +122,10 @@ check-sources: $(PNR_DIR)/1_pdn.odb
 	@echo "check-sources: the sign-off feed points match the power grid"
 
 # Whole sign-off from the sources, then the project's own checks on the final layout
+# SIGNOFF_FLAGS takes --record for a run that goes into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: pnr check-sources
-	signoff run signoff/$(TOP).toml -j 4 --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
