@@ -116,21 +116,34 @@ proc port_slack {port side} {
   return none
 }
 
-# Port groups
-# Each group must hold at least one port with a setup arc. Ports that neither side
-# times (unread inputs, constant outputs, scan_en under case analysis) must have no arc
-# in the model either.
+# Port groups, by bus name
+# Each group must hold at least one port with a setup arc. Ports that the flat timing
+# leaves untimed (unread inputs, constant outputs, scan_en under case analysis) must
+# have no arc in the model either. The scan inputs and outputs are timed in func too,
+# since the case analysis on scan_en leaves the scan data checks of the flops in place.
 set groups {
-  "west inputs" {input {west_data[*] west_valid west_strobe}}
+  "west inputs" {input {west_data west_valid west_strobe}}
   "west_ready" {output {west_ready}}
-  "east outputs" {output {east_data[*] east_valid}}
+  "east outputs" {output {east_data east_valid}}
   "east_ready" {input {east_ready}}
   "AXI inputs" {input {axi_*}}
   "AXI outputs" {output {axi_*}}
   "resets" {input {rst_n aresetn}}
-  "scan inputs" {input {scan_in[*] scan_en}}
-  "scan outputs" {output {scan_out[*]}}
+  "scan inputs" {input {scan_in scan_en}}
+  "scan outputs" {output {scan_out}}
 }
+
+# Pins of the model with a timing group
+set channel [open $model_lib]
+set model_arcs [dict create]
+set pin ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {$pin ne "" && [regexp {^\s*timing\(\)} $line]} {
+    dict incr model_arcs $pin
+  }
+}
+close $channel
 
 set failures 0
 set grouped {}
@@ -144,13 +157,18 @@ foreach {group spec} $groups {
   dict for {port values} $flat {
     lassign $values direction clock flat_setup flat_hold
     if {$direction ne $group_direction} continue
+    regsub {\[[0-9]+\]$} $port {} bus
     set member 0
     foreach pattern $patterns {
-      if {[string match $pattern $port]} { set member 1 }
+      if {[string match $pattern $bus]} { set member 1 }
     }
     if {!$member} continue
     lappend grouped $port
     incr compared
+    if {$clock eq "-" && [dict exists $model_arcs $port]} {
+      incr failures
+      lappend lines "FAIL $corner $port: the flat timing has no path, but the model has [dict get $model_arcs $port] arcs"
+    }
     foreach side {setup hold} delay {max min} flat_slack [list $flat_setup $flat_hold] {
       set model_slack [port_slack $port $delay]
       if {$model_slack eq "none" || $flat_slack eq "none"} {
@@ -201,7 +219,7 @@ report_checks -path_delay min_max -format full_clock_expanded -digits 2 -group_p
   > $out_dir/work/$report_name.rpt
 
 if {$failures > 0} {
-  puts "check $corner: $failures port figures of the model differ from the flat timing by more than $tolerance ps"
+  puts "check $corner: $failures findings, the model's port figures differ from the flat timing"
   exit 1
 }
 puts "check $corner: [dict size $flat] ports, every model figure within $tolerance ps of the flat timing"

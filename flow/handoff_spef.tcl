@@ -17,6 +17,3 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/work/routed.spef
 
-# The later sessions in the open timer read this database, which loads much faster
-# than the DEF.
-write_db $out_dir/work/routed.odb

@@ -55,6 +55,9 @@ implementation_group() {
   step scan-enable-bad make scan-enable-report-bad
   step paths-cases    make worst-paths-cases
   step handoff        make handoff
+  step handoff-model-bad make handoff-check-bad
+  step handoff-sdc-bad make handoff-sdc-bad
+  step handoff-lef-bad make handoff-lef-bad
 
   step scan-shift     make scan-shift
   step scan-shift-bad make scan-shift-bad
