@@ -126,7 +126,7 @@ check-sources: $(PNR_DIR)/1_pdn.odb
 SIGNOFF_FLAGS ?=
 signoff: pnr check-sources
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths
+	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths power-corners
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
 # Clock insertion delay and skew of the routed block, at each corner in a session of its own
@@ -159,6 +159,26 @@ scan-enable-report-bad: $(CLOCK_SPEF) $(PNR_DIR)/final.def
 	  $(PNR) -no_splash -threads 4 -exit scripts/scan_enable_report.tcl > $(PNR_DIR)/scan_enable_bad.log 2>&1; \
 	  status=$$?; [ $$status -eq 1 ] || { echo "scan-enable-report-bad: ended with $$status, not 1"; exit 1; }; \
 	  grep '^FAIL' $(PNR_DIR)/scan_enable_bad.log; echo "scan-enable-report-bad: the loaded tree fails, as it must"
+
+# Workload power of the routed block at TT, SS and FF, from the activity of the last sign-off run
+# The timer of the router has no pin activity command, so this runs in OpenROAD.
+.PHONY: power-corners
+POWER_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
+power-corners: $(CLOCK_SPEF) $(PNR_DIR)/final.def
+	@test -f $(POWER_ACTIVITY) || { echo "power-corners: $(POWER_ACTIVITY) is missing; run the sign-off first"; exit 1; }
+	@for corner in TT SS FF; do \
+	  POWER_CORNER=$$corner POWER_SPEF=$(CLOCK_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    $(OPENROAD) -no_splash -threads 4 -exit scripts/power_corners.tcl > $(PNR_DIR)/power_$$corner.log 2>&1 & \
+	done; failed=0; for job in 1 2 3; do wait -n || failed=1; done; \
+	for corner in TT SS FF; do \
+	  awk -v corner=$$corner '/^power .*annotated/ { print } \
+	    /^(Sequential|Combinational|Clock|Macro|Total) / { mw[$$1] = $$5 * 1000; leak[$$1] = $$4 * 1000 } \
+	    END { if (!("Total" in mw)) exit 1; \
+	      printf "power %s: cells %.1f mW (leakage %.2f), macros %.1f mW from their Liberty, total %.1f mW\n", corner, \
+	        mw["Sequential"] + mw["Combinational"] + mw["Clock"], \
+	        leak["Sequential"] + leak["Combinational"] + leak["Clock"], mw["Macro"], mw["Total"] }' \
+	    $(PNR_DIR)/power_$$corner.log || { echo "power-corners: no report at $$corner"; tail -3 $(PNR_DIR)/power_$$corner.log; exit 1; }; \
+	done; exit $$failed
 
 # Continuous integration
 .PHONY: ci
