@@ -366,10 +366,11 @@ may arrive in either order or together.
 
 The target performs one access at a time. An access is handed to the core when
 its request is complete (AW and W for a write, AR for a read), no other access
-is running and no response is waiting to be taken. When a complete write and a
-read are both waiting, the write goes first. Because the slots empty at the
-hand-over, one more write and one more read can be accepted while an access
-runs. Response latency is not fixed, but a response is presented within 1,150
+is running and no response is waiting to be taken. With the target idle, that
+is the ``aclk`` edge after the handshake that completes the request. When a
+complete write and a read are both waiting, the write goes first. Because the
+slots empty at the hand-over, one more write and one more read can be accepted
+while an access runs. Response latency is not fixed, but a response is presented within 1,150
 ``clk`` cycles of the hand-over.
 
 Registers
@@ -553,9 +554,10 @@ Where requests meet
    * - counter change and ``CLEAR_COUNTERS`` at one edge
      - The counter reads 0 and the event is lost.
    * - AXI access when a core reset begins
-     - An access already handed to the core answers SLVERR, and a write among
-       them may or may not have been performed. An access still in the target
-       waits and is performed after the reset. See Resets.
+     - An access already handed to the core and still unanswered at B gets
+       SLVERR. A table write among them is made if it reaches its macro by
+       edge b + 4, and lost otherwise, whatever its answer. An access still in
+       the target waits and is performed after the reset. See Core reset.
 
 Resets
 ------
@@ -601,16 +603,34 @@ any logic behind them is in reset.
    * - a + 2
      - Early tap and core reset released. This is the last edge at which any
        core register takes its reset value, and ``west_ready`` is high after
-       it.
+       it. ``east_valid`` stays low until the first beat of step 0.
    * - a + 3
-     - First edge at which a west beat or a strobe can be accepted.
+     - First edge at which a west beat or a strobe can be accepted. Both are
+       handled as at any later edge, so a strobe here is accepted and starts
+       step 0.
    * - A, the first ``aclk`` edge from a + 3 on
      - The target samples the tap released.
    * - A + 1 (``aclk``)
      - Readies high after this edge, for each channel whose slot is empty. A
        waiting access is handed to the core at this edge.
    * - A + 2 (``aclk``)
-     - First AXI handshake.
+     - First AXI handshake. An access completed here is performed on the reset
+       core like any later one. A register write takes effect, a table half is
+       staged or written as its rules give, and a read taken at the same edge
+       is performed after the write.
+
+A table write handed to the core at ``aclk`` edge H reaches its macro at
+``clk`` edge H + 5, or later while the lane reads that macro. The write is made
+if that edge is b + 4 or earlier, and lost if it is later, because the lanes
+take no table access from b + 5 on. Its answer does not tell which, since the
+target answers SLVERR at B if the core has not answered by then. A register
+write or a lower half leaves nothing behind either way, because the reset
+clears the registers and the stage. For example, let the W handshake at
+``aclk`` edge T complete the upper half of a word while the target is idle and
+the lane does not read that macro. The write is handed over at T + 2 and
+reaches the macro at T + 7, counted in ``clk`` edges. With b = T + 3 the word is
+written and the write answers SLVERR. With b = T + 2 it is lost and also
+answers SLVERR.
 
 Responses can be taken at any time during the reset. An access that waited in
 the target through the reset is performed on the reset core and answered
@@ -649,7 +669,9 @@ the table stage is kept.
    * - P + 1
      - Readies high after this edge.
    * - P + 2
-     - First AXI handshake.
+     - First AXI handshake. An access completed here is performed like any
+       later one, so a register or table write takes effect, and a read taken
+       at the same edge is performed after the write.
 
 An access that had been handed to the core by edge c + 1 is completed there,
 because the core keeps its record under ``rst_n`` alone, and only its response

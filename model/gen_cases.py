@@ -183,6 +183,11 @@ class AxiOperation:
     stall: int = 0
     # edge at which the model performs the access, where the target holds it over a core reset
     model_edge: int = None
+    # edge of the handshake that completes the request, where the bench checks it (0 for none)
+    taken: int = 0
+    # answer at the port where it differs from the model's, as for a write that the core performs
+    # just before its reset while the target answers SLVERR
+    answer: int = None
 
 
 @dataclass
@@ -253,13 +258,15 @@ class Builder:
     def pack_segments(segments):
         return sum(segment << (5 * port) for port, segment in enumerate(segments))
 
-    def write(self, edge, address, data, strobes=0xF, flags=0, deadline=0, response=None, model_edge=None):
+    def write(self, edge, address, data, strobes=0xF, flags=0, deadline=0, response=None, model_edge=None, taken=0,
+              answer=None):
         self.case.operations.append(AxiOperation(edge, WRITE, address, data, strobes, flags, deadline,
-                                                 fixed_response=response, model_edge=model_edge))
+                                                 fixed_response=response, model_edge=model_edge, taken=taken,
+                                                 answer=answer))
 
-    def read(self, edge, address, flags=0, deadline=0, response=None, settle=0, stall=0):
+    def read(self, edge, address, flags=0, deadline=0, response=None, settle=0, stall=0, taken=0):
         self.case.operations.append(AxiOperation(edge, READ, address, flags=flags, deadline=deadline,
-                                                 fixed_response=response, settle=settle, stall=stall))
+                                                 fixed_response=response, settle=settle, stall=stall, taken=taken))
 
     # west side
     def beat(self, edge, lane, config, voltages, junk=True):
@@ -355,6 +362,25 @@ class Builder:
         return self.case
 
 
+# First AXI handshakes after a reset, from the interface's reset tables. aclk rises on the even edges
+# of the bench's count, and a reset's length runs to the edge at which the first synchronizer stage
+# samples the pin high.
+
+def aclk_edge(edge):
+    """The first aclk edge at or after a clk edge."""
+    return edge + (edge & 1)
+
+
+def core_reset_first_handshake(reset, length):
+    """Edge A + 2 (aclk) of a core reset that ends at edge a = reset + length."""
+    return aclk_edge(reset + length + 3) + 4
+
+
+def axi_reset_first_handshake(reset, length):
+    """Edge P + 2 (aclk) of an AXI reset with no core access pending, P = d + 2."""
+    return aclk_edge(reset + length) + 8
+
+
 # model run and file output
 
 def apply_operations(case, block):
@@ -387,7 +413,7 @@ def _apply(operation, block, edge):
     if operation.fixed_response is not None and operation.fixed_response != response:
         raise pm.Ambiguous("%s: the model answers %d at 0x%05X, the case wants %d" % (
             "write" if operation.kind == WRITE else "read", response, operation.address, operation.fixed_response))
-    operation.expected_response = response
+    operation.expected_response = response if operation.answer is None else operation.answer
 
 
 def _recheck(operation, block, edge):
@@ -425,10 +451,10 @@ def write_case(case, directory):
 
     lines = []
     for operation in case.operations:
-        lines.append("%04X%08X%02X%08X%02X%08X%08X%08X%02X%02X" % (
-            operation.stall, operation.deadline & 0xFFFFFFFF, operation.expected_response, operation.expected_data,
-            operation.strobes, operation.data, operation.address, operation.edge & 0xFFFFFFFF,
-            operation.flags, operation.kind))
+        lines.append("%08X%04X%08X%02X%08X%02X%08X%08X%08X%02X%02X" % (
+            operation.taken, operation.stall, operation.deadline & 0xFFFFFFFF, operation.expected_response,
+            operation.expected_data, operation.strobes, operation.data, operation.address,
+            operation.edge & 0xFFFFFFFF, operation.flags, operation.kind))
     _write(os.path.join(directory, "axi.hex"), case, lines)
 
     _write(os.path.join(directory, "expect.hex"), case,
@@ -660,6 +686,12 @@ def case_segment_limits():
     builder.start_segments[last][4] = 2
     builder.start_segments[last][1] = pm.SEGMENTS - 3
     builder.segments = [list(segments) for segments in builder.start_segments]
+    for lane in range(LANES):
+        for turn, config in enumerate(TOP_PIVOT_CONFIGS):
+            matrix = [list(row) for row in builder.matrices[(lane, 0)]]
+            matrix[0][0] = TOP_PIVOTS[(lane + turn) % len(TOP_PIVOTS)]
+            matrix[1][1] = f32(2.0 ** 126)
+            builder.matrices[(lane, config)] = matrix
     builder.load_tables()
 
     # the last lane has a port at each end of the table
@@ -737,11 +769,18 @@ def case_segment_limits():
         builder.strobe(edge)
         edge += STEP
 
-    # finite extremes: a voltage in the top binade, and currents near 1e29 A, each then a normal step
-    for extreme in (huge_voltage, huge_current, None):
+    # finite extremes: a voltage in the top binade, currents near 1e29 A, first pivots at the top of
+    # the range on each configuration in turn, and then a normal step
+    extremes = [(huge_voltage, 0), (huge_current, 0)] + [(top_pivot, config) for config in TOP_PIVOT_CONFIGS]
+    for extreme, config in extremes + [(None, 0)]:
         for lane in range(LANES):
-            voltages = extreme(builder, lane) if extreme else builder.choose(lane, 0, 3, spread=4)
-            builder.beat(edge - 300 + 5 * lane, lane, 0, voltages)
+            if extreme is top_pivot:
+                voltages = top_pivot(builder, lane, config)
+            elif extreme:
+                voltages = extreme(builder, lane)
+            else:
+                voltages = builder.choose(lane, 0, 3, spread=4)
+            builder.beat(edge - 300 + 5 * lane, lane, config, voltages)
         builder.strobe(edge)
         edge += STEP
     return builder.finish(edge + 300)
@@ -906,6 +945,25 @@ def huge_current(builder, lane):
                 and any(fp.exponent_of(current) == 223 for current in result.currents):
             return voltages
     raise RuntimeError("lane %d: no current near 1e29 A" % lane)
+
+
+# Configurations 6 to 8 of segment_limits: the first pivot is 2^127, 1.5 x 2^126 or the largest finite
+# value, whose reciprocals fall below the normal range and read as zero, and the second pivot is 2^126,
+# whose reciprocal is the smallest normal number. Each lane meets each first pivot on one of the three,
+# because the reciprocal units are separate and only 1.5 x 2^126 gives a result exponent of exactly 0
+# with a fraction.
+TOP_PIVOT_CONFIGS = (6, 7, 8)
+TOP_PIVOTS = [0x7F000000, 0x7EC00000, 0x7F7FFFFF]
+
+
+def top_pivot(builder, lane, config):
+    """Voltages that solve without an error on a configuration with pivots at the top of the range."""
+    for attempt in range(50):
+        voltages = builder.choose(lane, 0, 2, attempts=10)
+        result = builder.try_lane(lane, config, voltages)
+        if not result.flags & pm.FLAG_ERROR:
+            return voltages
+    raise RuntimeError("lane %d: no finite solve with a pivot at the top of the range" % lane)
 
 
 def poison(builder, lane, port, segment, resistance):
@@ -1180,25 +1238,30 @@ def case_core_reset():
     builder.load_tables()
     strobes = full_rate_steps(builder, 3, FIRST_STROBE)
 
-    # reset in the middle of step 2's solves, with a read, a register write and a table half in flight.
-    # The register write may be done before the reset, refused, or taken by the target and done after
-    # it, so START_SEGMENT_1 is not read back until it has been written again.
+    # Reset in the middle of step 2's solves, with a read, a register write and a table half in flight.
+    # The read is inside the core when the reset begins and may be answered either way. The register
+    # write waits in the target's slots and is done after the reset, and the table half is taken in the
+    # first handshake after it.
     reset = strobes[2] + 500
     length = 24
+    release = reset + length
+    first_handshake = core_reset_first_handshake(reset, length)
     table_read = pm.table_byte_address(1, 4, 1)
+    staged = pm.table_byte_address(2, 1, 200)
     builder.read(reset - 4, table_read, flags=FLAG_OVERLAP | FLAG_EITHER, deadline=reset + length + 300)
-    builder.write(reset - 4, pm.REGISTER_START_SEGMENT + 4, 0x0FFFFFFF, flags=FLAG_OVERLAP | FLAG_EITHER,
-                  deadline=reset + length + 300)
-    builder.write(reset - 2, pm.table_byte_address(2, 1, 200), 0x3F800000, flags=FLAG_OVERLAP | FLAG_EITHER,
-                  deadline=reset + length + 300)
+    builder.write(reset - 4, pm.REGISTER_START_SEGMENT + 4, 0x0FFFFFFF, flags=FLAG_OVERLAP, response=pm.OKAY,
+                  deadline=reset + length + 300, model_edge=first_handshake - 2)
+    builder.write(reset - 2, staged, 0x3F800000, flags=FLAG_OVERLAP, response=pm.OKAY, deadline=reset + length + 300,
+                  model_edge=first_handshake, taken=first_handshake)
     builder.core_reset(reset, length)
 
-    # a read in the first aclk cycle after the reset ends, beside the table write still waiting
-    release = reset + length
-    builder.read(release, pm.REGISTER_ID, deadline=release + 200)
+    # a read in the first aclk cycle after the reset ends, beside the table write that waited
+    builder.read(release, pm.REGISTER_ID, deadline=release + 200, taken=first_handshake)
     builder.read(release + 2, table_read, deadline=release + 300)
+    builder.write(release + 20, staged + 4, 0x40000000, response=pm.OKAY, deadline=release + 300)
     quiet_reads(builder, release + 60, [pm.REGISTER_CONTROL, pm.REGISTER_STEP_COUNT, pm.REGISTER_START_SEGMENT + 8,
-                                        pm.REGISTER_STATUS, pm.REGISTER_STALE_COUNT], spacing=20, deadline=500)
+                                        pm.REGISTER_STATUS, pm.REGISTER_STALE_COUNT, pm.REGISTER_START_SEGMENT + 4,
+                                        staged, staged + 4], spacing=20, deadline=500)
 
     # steps again from step 0; the segment state was cleared, so the start segments are written again
     builder.start_segments = [[port.base + 5 for port in builder.ports[lane]] for lane in range(LANES)]
@@ -1229,7 +1292,54 @@ def case_core_reset():
                                          pm.REGISTER_CONTROL, pm.REGISTER_STEP_COUNT, pm.REGISTER_STALE_COUNT],
                 spacing=20, deadline=500)
     builder.strobe(first + STEP)
-    return builder.finish(first + 2 * STEP + 200)
+
+    # Two resets with the lanes idle, each beginning while the upper half of a table word is inside
+    # the core. The first begins one edge after the word's hand-over, so the word reaches its macro at
+    # b + 4 and is written, though the target answers SLVERR. The second begins at the hand-over, and
+    # the word is lost.
+    edge = aclk_edge(first + 2 * STEP + 100)
+    edge = reset_entry_write(builder, edge, (0, 2, 250), 3, written=True)
+    reset_entry_write(builder, aclk_edge(edge + 400), (1, 3, 251), 2, written=False)
+    return builder.finish(edge + 1000)
+
+
+def reset_entry_write(builder, edge, word, delay, written):
+    """A table word whose upper half is taken at edge, a core reset whose first synchronizer edge b comes
+    delay edges later, and reads of the word after it. The first handshake after the reset takes a write
+    and a read together, and the write goes first."""
+    lane, macro, address = word
+    target = pm.table_byte_address(lane, macro, address)
+    builder.table_word(lane, macro, address, 0x3F80000040000000 + address, edge=edge - 400)
+    for operation in builder.case.operations[-2:]:
+        operation.deadline = edge - 300
+    builder.write(edge - 200, target, 0x40400000 + address, response=pm.OKAY, deadline=edge - 100)
+    reset = edge + delay
+    length = 24
+    release = reset + length
+    first_handshake = core_reset_first_handshake(reset, length)
+    if written:
+        builder.write(edge, target + 4, 0x40800000 + address, response=pm.OKAY, answer=pm.SLVERR, model_edge=edge,
+                      taken=edge, deadline=reset + 20)
+    else:
+        builder.write(edge, target + 4, 0x40800000 + address, response=pm.SLVERR, model_edge=release, taken=edge,
+                      deadline=reset + 20)
+    builder.core_reset(reset, length)
+
+    # first handshake: a table half when the word was written, a start segment when it was lost
+    if written:
+        other = pm.table_byte_address(LANES - 1, 7, 250)
+        builder.write(release, other, 0x3F000000, flags=FLAG_OVERLAP, response=pm.OKAY, taken=first_handshake,
+                      deadline=release + 200)
+        builder.read(release + 2, target, taken=first_handshake, deadline=release + 200)
+        builder.write(release + 40, other + 4, 0x3E800000, response=pm.OKAY, deadline=release + 200)
+        quiet_reads(builder, release + 60, [target + 4, other, other + 4], spacing=20, deadline=300)
+    else:
+        value = builder.pack_segments([31, 1, 30, 2, 29, 3])
+        builder.write(release, pm.REGISTER_START_SEGMENT, value, flags=FLAG_OVERLAP, response=pm.OKAY,
+                      taken=first_handshake, deadline=release + 200)
+        builder.read(release + 2, pm.REGISTER_START_SEGMENT, taken=first_handshake, deadline=release + 200)
+        quiet_reads(builder, release + 60, [target, target + 4], spacing=20, deadline=300)
+    return release + 300
 
 
 def case_axi_reset():
@@ -1237,15 +1347,32 @@ def case_axi_reset():
     builder.load_tables()
     strobes = full_rate_steps(builder, 4, FIRST_STROBE)
 
-    # the upper half reaches the core as lane 0 starts reading its segment table for step 2
+    # The upper half reaches the core as lane 0 starts reading its segment table for step 2. It is
+    # done, and only its answer is lost. The first handshake after the reset takes a table half and a
+    # read together.
     edge = strobes[2]
     target = pm.table_byte_address(0, 6, 32 * 5 + 0)
     builder.write(edge - 60, target, 0x41200000, deadline=edge - 10)
     builder.write(edge, target + 4, 0x41A00000, flags=FLAG_DROPPED)
     builder.axi_reset(edge + 16, 8)
-    builder.read(edge + 24, target + 4, deadline=edge + 400)
+    first_handshake = axi_reset_first_handshake(edge + 16, 8)
+    other = pm.table_byte_address(1, 5, 252)
+    builder.write(edge + 24, other, 0x3FC00000, flags=FLAG_OVERLAP, response=pm.OKAY, taken=first_handshake,
+                  deadline=edge + 400)
+    builder.read(edge + 24, target + 4, taken=first_handshake, deadline=edge + 400)
     builder.read(edge + 60, target, deadline=edge + 400)
     builder.read(edge + 100, pm.REGISTER_STEP_COUNT, deadline=edge + 400)
+    builder.write(edge + 120, other + 4, 0x3FE00000, response=pm.OKAY, deadline=edge + 400)
+    quiet_reads(builder, edge + 140, [other, other + 4], spacing=20, deadline=300)
+
+    # a second reset in mid-step with nothing in flight, and a start segment written in its first handshake
+    edge = strobes[3] + 300
+    builder.axi_reset(edge, 8)
+    first_handshake = axi_reset_first_handshake(edge, 8)
+    value = builder.pack_segments([5, 10, 15, 20, 25, 30])
+    builder.write(edge + 8, pm.REGISTER_START_SEGMENT + 4, value, flags=FLAG_OVERLAP, response=pm.OKAY,
+                  taken=first_handshake, deadline=edge + 200)
+    builder.read(edge + 8, pm.REGISTER_START_SEGMENT + 4, taken=first_handshake, deadline=edge + 200)
     builder.read(strobes[3] + 600, pm.REGISTER_STATUS, deadline=strobes[3] + 900)
     return builder.finish(strobes[-1] + STEP + 200)
 

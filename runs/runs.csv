@@ -6,3 +6,4 @@ layout-2,2026-12-22,detailed route,3,89187,15.1,0.0,6.7,0,783,31591,"first route
 signoff-1,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"every design check passed; rtl failed on a stale pending row and record had no recorded run"
 signoff-2,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"SIGNOFF PASS, recorded to runs/signoff.csv; drop VDD 1.73%, VSS 1.59%; 221.4 mW"
 signoff-3,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"clean checkout of 3a969cb, make signoff alone: SIGNOFF PASS with the record check, project checks pass"
+mutants-2,2026-12-22,function checks,3,,,,,,,,"sign-off lock, design, bench, coverage and mutants: 28 of 30 and 18 of 20 mutants caught, survivors pwl_recip.sv:108 and pwl_lu_solver.sv:90, :366, :477, each caught by a bound checker in make bench-faults (17 of 17 faults); lines 99.4%, branches 98.1%"

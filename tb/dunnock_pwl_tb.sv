@@ -1,4 +1,11 @@
 // Self-checking top-level testbench, driven by the vectors in tests/cases
+
+// The bound checkers reach inside the design, which the sign-off command's bench may not do, so they
+// are compiled only where BOUND_CHECKS is defined (make bench, bench-four-state and bench-faults).
+`ifdef BOUND_CHECKS
+`include "dunnock_pwl_checks.svh"
+`endif
+
 module dunnock_pwl_tb;
 
   localparam int LANES = 3;
@@ -111,7 +118,7 @@ module dunnock_pwl_tb;
   // vectors
   string test_name = "workload";
   logic [319:0] stimulus [0:STIMULUS_SIZE];
-  logic [207:0] operations [0:AXI_SIZE];
+  logic [239:0] operations [0:AXI_SIZE];
   logic [319:0] expected [0:EXPECT_SIZE];
   int stimulus_count;
   int operation_count;
@@ -188,6 +195,18 @@ module dunnock_pwl_tb;
 
   function automatic int operation_stall(input int index);
     return int'(operations[index][207:192]);
+  endfunction
+
+  function automatic int operation_taken(input int index);
+    return int'(operations[index][239:208]);
+  endfunction
+
+  function automatic string operation_text(input int index);
+    string kind;
+    kind = "read";
+    if (operation_kind(index) == OPERATION_WRITE)
+      kind = "write";
+    return $sformatf("%s %05h", kind, operation_address(index));
   endfunction
 
   function automatic string beat_text(input logic [255:0] data);
@@ -271,6 +290,12 @@ module dunnock_pwl_tb;
       fail("west beat not accepted at its edge");
     if (west_strobe && rst_n && west_ready !== 1'b1)
       fail("strobe sent while west_ready is low");
+
+    // the port opens after edge a + 2 of a core reset, a being the release edge
+    if (origin >= 0 && core_release_edge >= 0 && relative_edge() == core_release_edge + 2 && west_ready !== 1'b0)
+      fail("west_ready high before the core reset has ended");
+    if (origin >= 0 && core_release_edge >= 0 && relative_edge() == core_release_edge + 3 && west_ready !== 1'b1)
+      fail("west_ready still low at the first edge after the core reset");
   endtask
 
   task automatic check_east();
@@ -335,11 +360,13 @@ module dunnock_pwl_tb;
     if (axi_wvalid && axi_wready === 1'b1)
       data_active = 1'b0;
     if (current_write >= 0 && !address_active && !data_active) begin
+      check_taken(current_write);
       if (has_flag(current_write, FLAG_DROPPED))
         operation_done[current_write] = 1'b1;
       current_write = -1;
     end
     if (axi_arvalid && axi_arready === 1'b1) begin
+      check_taken(current_read);
       read_address_active = 1'b0;
       current_read = -1;
     end
@@ -364,11 +391,18 @@ module dunnock_pwl_tb;
     end
   endtask
 
+  // Accesses next to a reset are taken at the edge that the interface gives for them.
+  task automatic check_taken(input int index);
+    if (index >= 0 && origin >= 0 && operation_taken(index) != 0 && relative_edge() != operation_taken(index))
+      fail($sformatf("%s taken at edge %0d, expected %0d", operation_text(index), relative_edge(),
+                     operation_taken(index)));
+  endtask
+
   task automatic check_response(input int index, input logic [1:0] response, input logic [31:0] data);
     int flags;
     string what;
     flags = operation_flags(index);
-    what = $sformatf("%s %05h", operation_kind(index) == OPERATION_WRITE ? "write" : "read", operation_address(index));
+    what = operation_text(index);
     operation_done[index] = 1'b1;
     if (verbose || (flags & FLAG_EITHER) != 0)
       $display("note: edge %0d, %s answers %b with %08h", origin >= 0 ? relative_edge() : -edge_count, what, response,
@@ -618,15 +652,39 @@ module dunnock_pwl_tb;
     else fail("bvalid without an open write");
 
   // ----------------------------------------------------------------------------------------------
+  // bound checkers
+
+  task automatic check_bound_checkers();
+`ifdef BOUND_CHECKS
+    errors += pwl_checks::errors;
+    $display("run %s: %0d solves and %0d re-solve turns on %0d lane checkers, %0d reciprocals on %0d recip checkers",
+             test_name, pwl_checks::solves, pwl_checks::turns, pwl_checks::lane_checkers, pwl_checks::reciprocals,
+             pwl_checks::recip_checkers);
+    if (pwl_checks::lane_checkers != LANES || pwl_checks::solver_checkers != LANES
+        || pwl_checks::recip_checkers != LANES)
+      fail($sformatf("%0d lane, %0d solver and %0d recip checkers bound, expected %0d of each",
+                     pwl_checks::lane_checkers, pwl_checks::solver_checkers, pwl_checks::recip_checkers, LANES));
+    if (last_strobe_edge >= 0 && pwl_checks::solves == 0)
+      fail("the lane checkers saw no solve");
+`endif
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
   // run
   task automatic finish_run();
     finished = 1'b1;
+    check_bound_checkers();
     if (workload && errors == 0) begin
       $display("FIGURE latency_min %0d", latency_min);
       $display("FIGURE latency_max %0d", latency_max);
       $display("FIGURE step_cycles %0d", strobe_interval_max);
       $display("FIGURE power_from_ns %0d", int'(traffic_start));
       $display("FIGURE power_to_ns %0d", int'(traffic_end));
+`ifdef BOUND_CHECKS
+      $display("FIGURE solve_cycles_max %0d", pwl_checks::solve_cycles_max);
+      $display("FIGURE resolve_turn_max %0d", pwl_checks::turn_max);
+      $display("FIGURE finish_cycle_max %0d", pwl_checks::finish_cycle_max);
+`endif
     end
     $display("run %s: %0d of %0d east beats, %0d of %0d AXI accesses, %0d errors", test_name, expected_index,
              expected_count, next_operation, operation_count, errors);
