@@ -27,6 +27,13 @@ function_group() {
   step cases          make cases-check
   step function       signoff run signoff/dunnock_pwl.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
   step bench-bad      make bench-bad
+  step bench          make bench
+  step bench-four-state make bench-four-state
+}
+
+# Unit benches and the testbench against known faults
+unit_group() {
+  step bench-faults   make bench-faults
   step unit-fpu       tests/unit/fpu/run.sh
   step unit-lane      tests/unit/lane/run_lane.sh
   step unit-shared    make -C tests/unit/shared
@@ -65,15 +72,17 @@ implementation_group() {
   step reset-sim-bad  make reset-sim-bad
 }
 
-# The two groups share no build folder, so they run side by side to keep CI within half an hour.
-# The function group's lines are printed once it ends.
+# The three groups share no build folder, so they run side by side to keep CI within half an hour.
+# The lines of the first two are printed once they end.
 rm -f "$log_dir"/results.*
 ( results="$log_dir/results.function"; function_group > "$log_dir/function_group.txt" 2>&1 ) &
 function_pid=$!
+( results="$log_dir/results.unit"; unit_group > "$log_dir/unit_group.txt" 2>&1 ) &
+unit_pid=$!
 results="$log_dir/results.implementation"
 implementation_group
-wait "$function_pid"
-cat "$log_dir/function_group.txt"
+wait "$function_pid" "$unit_pid"
+cat "$log_dir/function_group.txt" "$log_dir/unit_group.txt"
 
 passed=$(cat "$log_dir"/results.* | grep -c '^pass ')
 failed=$(cat "$log_dir"/results.* | grep -c '^FAIL ')
