@@ -5,43 +5,90 @@ Dunnock-PWL is a hard block of the simulator die, placed eight times beside the
 network-solution tiles. Each copy takes voltage beats from the network tile on
 its west edge and sends results to the next network tile across a channel on its
 east edge. The host reaches it over AXI4-Lite on the north edge. The block is
-closed flat on ASAP7 for 1.15 GHz and is signed off at the slow corner (SS,
-0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C). Until the run records
-show a sign-off pass, the views are those of the best routed layout. Its signals
-route on M1 to M7, and M8 and M9 carry its power, so the die routes nothing over
-it.
+closed flat on ASAP7 for 1.15 GHz at the slow corner (SS, 0.63 V, 100 C) and
+the fast corner (FF, 0.77 V, 0 C). Release 1.0 is the layout of the sign-off
+run signoff-4 (runs/signoff-4.rst), built from a clean checkout of the release
+commit that the README names, and the views below are written from that same
+routed database by ``make handoff``.
 
-The block has three solver lanes and 24 table macros. Its outline is 264.98 x
-177.39 um, as the layout flow derives it in the specification (Floorplan), and
-the LEF handed over is the reference.
+The block has three solver lanes and 24 table macros. Its outline is frozen at
+264.978 x 177.390 um (47,004 um2) with the core 1.08 um inside it on every
+side. The specification (Floorplan) derives it from 62% starting utilization
+of the frozen netlist, the floorplan stage draws these figures whatever
+netlist it reads, and ``make check-floorplan`` holds the die to them. A new
+netlist that fills the core outside 60% to 64% stops the floorplan stage, and
+the outline would then have to be derived again with the die.
+
+Routing over the block
+----------------------
+
+The die routes nothing over the block. The block's own signals run on M2 to M7
+over the whole outline, and M8 and M9 carry its supply grid across the whole
+area, so every layer is in use everywhere. The LEF obstructs M1 to M9 over the
+outline, each layer less its own pins. The die reaches the signal pins on M4
+(west and east edges) and M5 (north and south edges) from outside the outline,
+and joins ``VDD`` and ``VSS`` only on the M9 straps, under the bumps given in
+the Power section.
 
 Views
 -----
 
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+database of ``make pnr``, with a README that lists them. The models and the
+netlist come from ``5_final.odb``, and the SPEF from ``final.def``, which the
+finishing step writes from the same database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 46 30
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+     - Made by
+   * - ``dunnock_pwl.gds``
      - layout of the block with the kit's cells merged in. The kit gives the
        table macro no layout, so the die's merge must supply the memory's
        layout.
-   * - LEF
-     - abstract with the outline, signal pins on M4 and M5, supply pins on M9
-       and obstructions on M1 to M9
-   * - Liberty timing model
-     - one file for each corner, for the ``func`` mode
-   * - netlist
-     - final Verilog with the scan chains stitched, physical-only cells left out
-   * - SPEF
-     - one file for each corner, from the routed layout
-   * - SDC
-     - one file for each mode (``func``, ``shift``)
-   * - cell-list script
+     - the finishing step, copied
+   * - ``dunnock_pwl.lef``
+     - abstract with the outline, signal pins on M4 and M5, ``VDD`` and ``VSS``
+       pins on the M9 straps, and obstructions on M1 to M9 less the pins
+     - ``flow/handoff.tcl``
+   * - ``dunnock_pwl_slow.lib``, ``dunnock_pwl_fast.lib``
+     - timing model of the ``func`` mode at SS and at FF, every arc with the
+       sign-off derates (0.95 early, 1.05 late)
+     - ``flow/handoff.tcl``, one session a corner
+   * - ``dunnock_pwl_slow.spef``, ``dunnock_pwl_fast.spef``
+     - parasitics of the routed layout for the slow and the fast corner. They
+       hold the same extraction, because the kit has one set of extraction
+       rules. Read each with the model and netlist of its own corner.
+     - ``flow/handoff_spef.tcl``
+   * - ``dunnock_pwl.v``
+     - final netlist with the scan chains stitched, physical-only cells left out
+     - ``flow/handoff.tcl``
+   * - ``func_slow.sdc``, ``func_fast.sdc``, ``shift_slow.sdc``, ``shift_fast.sdc``
+     - constraints of each mode at each corner that stand alone. Every port
+       delay is a number against its clock that holds the clock arrival which
+       the budget counts from at that corner.
+     - ``scripts/handoff_sdc.tcl``
+   * - ``cell_list.tcl``, ``approved.txt``
      - builds the approved cell list and dont-use list from the installed
-       Liberty files, and checks a netlist against it
+       Liberty files and checks a netlist against it, and the list it wrote
+       for this build
+     - copies
+
+Each view is checked as it is written, and ``make handoff`` stops on a miss.
+Every port of each model is timed in a wrapper against the flat timing of the
+routed block at its corner, setup and hold, and must agree within 2 ps. That is
+about twice the table interpolation error seen (0.91 ps at SS, 0.51 ps at FF)
+and far below the 24 to 30 ps that a missing derate gives. Each SDC is read
+into a clean timing session on the routed block, where no object may be
+unmatched, and no port may show more than 0.05 ps more slack than with the
+block's own constraints, or more than 15 ps less. A plain number can't carry
+the common clock path credit that the block's budgets get, so the SDC is up to
+11 ps pessimistic. The LEF is compared with the DEF, the GDS and the power
+feed points: outline, pin names, directions, layers, edges and shapes, and the
+supply straps.
 
 The Liberty models are written one corner at a time, from constraints without
 the ports' driving cells. A model written with the driving cell counts its delay
@@ -67,7 +114,34 @@ would break hold or setup that the block's timing reports as met.
 The clock insertion delay of each pin is in the Liberty model. The port budgets
 are measured from the clock edge at the block's clock pins, so the die's tree
 must deliver ``clk`` to the block and to its two network tiles with a skew that
-the neighbours' budgets can absorb.
+the neighbours' budgets can absorb. The insertion delays of the routed block,
+from ``make clock-report`` on the signed-off layout, are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock pins reached
+     - SS insertion (ps)
+     - FF insertion (ps)
+     - Skew SS / FF (ps)
+   * - ``clk``, 19,099 registers
+     - 326.2 to 351.8
+     - 193.0 to 213.0
+     - 25.6 / 20.0
+   * - ``aclk``, 175 registers
+     - 347.7 to 352.2
+     - 204.0 to 207.6
+     - 4.6 / 3.6
+   * - ``clk``, 24 table macros
+     - 269.3 to 287.1
+     - 168.9 to 178.7
+     - 17.8 / 9.8
+
+The macros are clocked ahead of the registers (60.9 ps at SS, 27.7 ps at FF),
+which gives their read data more time to the registers. Between the two clocks the worst
+register pair inside the block differs by 13.2 ps at SS and 4.0 ps at FF, which
+leaves the rest of the 30 ps allowance to the die's tree.
 
 Port budgets
 ------------
@@ -145,6 +219,17 @@ hold 1,193 or 1,194 flops each and the ``aclk`` chain 173, so a load takes
 about 12 us at 100 MHz. The netlist handed over is the reference for the
 order.
 
+``scan_en`` enters next to the scan ports and drives a buffer tree of seven
+levels to the 19,270 scan flops and the 190 clock-gate test enables. A change
+at the pin needs 350.3 ps at SS and 188.6 ps at FF before the next ``clk``
+edge at the pin, with the tree, the clock latency and the setup of every flop
+and gate counted. Its worst slew is 117.5 ps (``make scan-enable-report`` on
+the signed-off layout). The tester must allow at least 1 ns between the last
+shift edge and the capture edge after ``scan_en`` falls, and between the
+capture edge and the first shift edge after it rises. That leaves room for the
+die's own path to the pin. Shift itself is timed by the ``shift`` mode at
+100 MHz.
+
 Power
 -----
 
@@ -173,17 +258,61 @@ The block's static drop, from those feed points to any cell or macro pin, is
 held within 3% of the supply on each rail. The block uses the whole 3% of the
 block requirements as its own share. The drop in the bumps, the package and any
 die metal above the feed points adds to it, so the die's budget must be set with
-the block's 3% on top. The measured figure goes into the run records of the
-routed layout.
+the block's 3% on top. Sign-off measured 1.73% (12.1 mV) on the worse rail
+(run signoff-4).
+
+The power below is that of the workload run (every lane solving every step,
+with traffic on both ports and AXI idle) on the routed layout. Sign-off measures
+it at TT, and ``make power-corners`` applies the same switching activity at SS
+and FF. The macros are counted at their model's typical figure at every corner,
+plus the 5 mW each that the sign-off configuration adds as an estimate for the
+abstract model, so only the standard-cell part changes with the corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Standard cells (mW)
+     - of it leakage (mW)
+     - Macros (mW, estimate)
+     - Total (mW)
+   * - TT, 0.7 V, 25 C
+     - 24.1
+     - 0.12
+     - 197.4
+     - 221.5 (sign-off)
+   * - SS, 0.63 V, 100 C
+     - 20.1
+     - 0.88
+     - 197.4
+     - 217.5
+   * - FF, 0.77 V, 0 C
+     - 31.1
+     - 0.08
+     - 197.4
+     - 228.5
+
+Glitch power is left out, because the activity comes from a simulation
+without cell delays. For the die's power plan the FF row is the highest and the
+SS row carries the most leakage.
 
 SRAM model
 ----------
 
 The 24 table macros are ``fakeram_256x64``, an abstract model. Its Liberty is
 typical only and is used at all corners (218 ps clock to output, 50 ps setup and
-hold), its LEF obstructs M1 to M4, and it has no layout. For IR analysis each
-macro is taken as 5 mW. The figures that depend on the macros are therefore
-estimates: the timing of paths into and out of the macros at both corners, the
-arcs of the Liberty model that pass through them, the power, and the static
-drop. When a real memory replaces the model, the block is closed and signed off
+hold), its LEF obstructs M1 to M4, and it has no layout. Each macro's power is
+taken as its model's figure plus 5 mW. The figures that depend on the macros
+are therefore estimates:
+
+- the timing of paths into and out of the macros at both corners. The worst
+  macro read has +257.6 ps of setup slack with the sign-off derates on the
+  model and the worst write +149.1 ps (runs/paths-1.rst), so these paths are
+  not the ones that set the block's margin;
+- the arcs of the Liberty model that pass through the macros;
+- 197 mW of the 221 mW of workload power, and so most of the static drop;
+- the GDS, which holds no layout for the macros.
+
+When a real memory replaces the model, the block is closed and signed off
 again with the memory's views.
