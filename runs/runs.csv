@@ -7,3 +7,8 @@ signoff-1,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"every design
 signoff-2,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"SIGNOFF PASS, recorded to runs/signoff.csv; drop VDD 1.73%, VSS 1.59%; 221.4 mW"
 signoff-3,2026-12-22,whole sign-off,3,89689,35.8,0.0,7.8,0,0,31432,"clean checkout of 3a969cb, make signoff alone: SIGNOFF PASS with the record check, project checks pass"
 mutants-2,2026-12-22,function checks,3,,,,,,,,"sign-off lock, design, bench, coverage and mutants: 28 of 30 and 18 of 20 mutants caught, survivors pwl_recip.sv:108 and pwl_lu_solver.sv:90, :366, :477, each caught by a bound checker in make bench-faults (17 of 17 faults); lines 99.4%, branches 98.1%"
+layout-3,2026-12-22,detailed route and ECO,3,93233,25.7,0.0,14.4,0,0,31786.2,"scan_en as a placed tree of 7 levels, hold ECO at the fast corner on the routed database (2,438 buffers); sign-off slack and electrical passed (so-eco1); the root net renamed after so-layout1 failed the netlist checks"
+paths-1,2026-12-22,worst paths,3,93233,25.6,,14.4,,,,"worst setup at SS and hold at FF by class on the so-eco1 layout: setup set by the reciprocal's carry-save sum, hold by direct scan hops; macro read +257.6 ps and write +149.1 ps derated (estimates)"
+signoff-4,2026-12-22,whole sign-off,3,93233,25.7,0.0,14.4,0,0,31786.2,"release 1.0: clean checkout of 6180c52, make signoff SIGNOFF_FLAGS=--record, 4,799 s: SIGNOFF PASS with the die-area goal in (47,004 um2), project checks pass, recorded to runs/signoff.csv; drop 1.73%, 221.5 mW"
+handoff-1,2026-12-22,hand-off views,3,93233,,,,,,,"make handoff on the signoff-4 build, 78 s: models within 2 ps of flat timing at both corners on all 676 ports, SDC within +0.05/-15 ps, LEF matches DEF and GDS"
+release-1,2026-12-22,release bars,3,93233,25.7,0.0,14.4,0,0,31786.2,"signoff run --release on the signoff-4 build, 4,601 s: SIGNOFF PASS, 29 passed, lock and record included"
