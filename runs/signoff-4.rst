@@ -54,9 +54,9 @@ release-1 and handoff-1
 -----------------------
 
 On the same build, ``signoff run signoff/dunnock_pwl.toml --release -j 4 --out
-build/signoff-release`` (run release-1)
-gave SIGNOFF PASS under the release bars in 77 minutes (4,601 s). The locked limits had been made
-reachable beside the clone first, so the lock check compared them, and the record check comparing against the figures that signoff-4 wrote::
+build/signoff-release`` (run release-1) gave SIGNOFF PASS under the release bars in 77 minutes
+(4,601 s). The locked limits had been made reachable beside the clone first, so the lock check
+compared them, and the record check compared the run with the figures that signoff-4 wrote::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  mutants      2 of 2 items passed, 4585 s
