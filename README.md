@@ -96,7 +96,9 @@ through detailed routing and GDS, the floorplan, routing and feed-point checks, 
 run on the placed design, the equivalence proof and cell check of the routed netlist, the clock,
 scan-enable and worst-path reports, the hand-off views with their checks, and the scan-shift and
 reset simulations. Each check that the project writes also runs on a bad input, on which it must
-fail. It ends with a `N passed, N failed` line.
+fail. It ends with a `N passed, N failed` line. On a fresh clone of commit 6180c52, `.ci/run` with
+an empty HOME passed all 37 steps in 1,506 s, within the half-hour aim, while another sign-off
+run shared the machine.
 
 `make signoff` rebuilds everything from the sources to GDS and runs the whole sign-off command
 (`SIGNOFF_FLAGS=--record` records its figures), then the project's own checks on the final layout.
