@@ -828,3 +828,627 @@ arithmetic.
 These are cycle counts of the RTL, so they do not depend on the SRAM model's
 timing. The workload run exercises every lane with one to five solves a step
 and no east backpressure.
+
+Four-lane derivative
+--------------------
+
+The block requirements plan four lanes, because each tile on the simulator die
+resolves four six-port subsystems every step. The release closes three, so we
+also build ``dunnock_pwl4``, which has the four lanes that the die description
+asks for. It is made of the same frozen RTL units with ``LANES`` = 4. Its top,
+``rtl/dunnock_pwl4.sv``, is written by ``scripts/derive_top.tcl`` from
+``rtl/dunnock_pwl.sv``, and the two differ only in the module name and the
+``LANES`` default. The derivative is a sign-off level of its own, built from the
+same checkout as the release, and its GDS top cell, LEF macro and Liberty cell
+are all named ``dunnock_pwl4``.
+
+The ports, the port prefixes (``west_``, ``east_``, ``axi_``, ``scan_``), the
+clocks, the two modes, the port budgets and the behaviour at the pins are those
+of ``dunnock_pwl``. The sections above hold for the derivative with
+``LANES`` = 4 except where they give a figure of the three-lane netlist or
+layout. This section gives the four-lane figures and their derivations.
+
+Lanes and macros
+~~~~~~~~~~~~~~~~
+
+Each lane keeps its eight ``fakeram_256x64`` macros, the matrix macros M0 to M5
+and the segment macros S0 and S1, so the block has 32. The register map and the
+table windows follow ``LANES`` as the interface document defines them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - ``dunnock_pwl``
+     - ``dunnock_pwl4``
+   * - lanes, subsystems solved a step
+     - 3
+     - 4
+   * - table macros
+     - 24
+     - 32
+   * - macro area (16.72 x 42.0 um each)
+     - 16,854 um\ :sup:`2`
+     - 22,472 um\ :sup:`2`
+   * - ``ID`` register
+     - 0x50574C03
+     - 0x50574C04
+   * - lane table windows
+     - 0x10000 to 0x1BFFF
+     - 0x10000 to 0x1FFFF
+   * - ``START_SEGMENT_L`` registers
+     - 0x040 to 0x048
+     - 0x040 to 0x04C
+   * - ``STATUS`` lane error bits
+     - 10:8
+     - 11:8
+   * - west beats needed a step (lane field 0 to ``LANES`` - 1)
+     - 3
+     - 4
+   * - east beats sent a step
+     - 3
+     - 4
+
+Size
+~~~~
+
+The first synthesis of the derivative (run synth-4) used the release's script
+and settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - synth-4
+   * - instances
+     - 101,233 (101,201 standard cells and 32 macros)
+   * - registers
+     - 25,421
+   * - Liberty area, cells and macros
+     - 37,553 um\ :sup:`2`
+
+The block requirements estimate about 85,000 instances (20,000 a lane and 6,000
+shared). The derivative has 101,201 standard cells, 19% over that estimate,
+which is the same overshoot that made the release take three lanes (see Units).
+The release's own synthesis predicts the derivative more closely. Its lanes
+have 23,125, 23,084 and 23,060 cells (23,090 on average), and its shared units
+and top have 75,054 - 69,269 = 5,785 cells. Four average lanes and the same
+shared logic give 4 x 23,090 + 5,785 = 98,144 cells. The derivative has 3,057
+cells (3.1%) more, and the table shows where they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Release (``LANES`` = 3)
+     - synth-4 (``LANES`` = 4)
+     - Over the prediction
+   * - each lane
+     - 23,060 to 23,125
+     - 23,415
+     - +1,301 for four
+   * - input, ``u_input``
+     - 2,157
+     - 2,784
+     - +627
+   * - output, ``u_output``
+     - 788
+     - 801
+     - +13
+   * - registers, ``u_regs``
+     - 1,537
+     - 1,806
+     - +269
+   * - AXI target, ``u_axi``
+     - 550
+     - 521
+     - -29
+   * - top (reset, inverters and buffers between units)
+     - 753
+     - 1,629
+     - +876
+   * - whole block
+     - 75,054
+     - 101,201
+     - +3,057
+
+The input unit grows by a fourth input bank (402 cells) and 225 cells elsewhere
+in the unit, most likely buffers for the west bits, which now drive four banks.
+The register unit has a fourth ``START_SEGMENT`` register and a four-way table
+read path, and its four event counters come out 90 cells larger (447 to 537)
+although their RTL does not depend on ``LANES``. The four lanes come out
+identical at 23,415 cells, 325 (1.4%) above the release average, mostly in the
+reciprocal (3,517 cells against 3,398 in release lane 0). The top's cells are
+nearly all inverters and buffers that synthesis leaves between the units (1,433
+inverters against 568), and they more than double where the prediction scales
+the shared logic by one. Synthesis gives cells back to modules after optimizing
+across their borders, so the split between lanes and top is a guide only.
+
+The limit for this level is 170,000 cells in the sign-off configuration, twice
+the requirements' estimate, as for the release. The layout added 24% to the
+release's synthesized netlist (75,054 to 93,233 cells in run signoff-4, with
+scan, the scan enable tree, the clock trees and timing and hold repair), so the
+derivative's final netlist should come near 101,201 x 1.24 = 125,700 cells. The
+synthesized netlist is also within the 110,000 synthesized cells that the block
+requirements give for one sign-off level on this machine.
+
+Outline
+~~~~~~~
+
+The outline is derived as the release's was (see Outline and core), from the
+cell area that the floorplan stage reads from the LEF sizes of the synth-4
+netlist, at 62% starting utilization. The outline is the die box, so we hold the
+die box, not the core, to 1.5:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - standard cells (LEF sizes)
+     - 15,538 um\ :sup:`2`
+   * - macros
+     - 32 x 16.72 x 42.0 = 22,472 um\ :sup:`2`
+   * - cells and macros
+     - 38,010 um\ :sup:`2`
+   * - core at 62%
+     - 38,010 / 0.62 = 61,306 um\ :sup:`2`
+   * - die height h for a 1.5:1 die, from (1.5h - 2.16)(h - 2.16) = 61,306
+     - 203.97 um
+   * - core height, h - 2.16 in 0.27 um rows
+     - 747 rows, 201.69 um
+   * - core width, 1.5 x 203.85 - 2.16 in 0.054 um sites
+     - 5,623 sites, 303.642 um
+   * - core box
+     - (1.08, 1.08) to (304.722, 202.77) um, 61,241 um\ :sup:`2`
+   * - utilization in that core
+     - 38,010 / 61,241 = 62.1%
+   * - die box
+     - (0, 0) to (305.802, 203.85) um, 62,337.7 um\ :sup:`2`
+   * - die aspect
+     - 305.802 / 203.85 = 1.5001
+
+The inset is 1.08 um (four rows, twenty sites) on every side, as in the
+release. The release outline is 264.978 x 177.39 um (47,004 um\ :sup:`2`, 649
+rows by 4,867 sites), derived with the core at 1.5:1, which leaves its die at
+1.494:1. The derivative's die is 33% larger, for 33% more cell area and 33% more
+macro area.
+
+The same 60% to 64% band applies at the floorplan stage. In this core it takes
+14,273 to 16,723 um\ :sup:`2` of cells, 8% either side of the synth-4 figure.
+The floorplan check holds the derivative's die and core boxes to the figures
+above to the nanometre, as it does the release's.
+
+Stripes, pins and routes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives the macro grid from ``LANES`` and the core (see
+Macro fields and stripes), so the derivative uses the release's arrangement with
+one more stripe. Lane 0's stripe is at the north and lane 3's at the south. Each
+stripe has its eight macros in one macro row, M0 to M3 in the west field and
+M4, M5, S0 and S1 in the east field. In a field the macros stand in facing
+pairs across an 8 um pin channel, the west macro of a pair mirrored (``MY``) and
+the east one unmirrored (``R0``), and the two pairs stand back to back about
+1 um apart. A 10 um port column lies between each field and its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Floorplan stage figure
+     - ``dunnock_pwl``
+     - ``dunnock_pwl4``
+   * - macro rows, with at least 6 um between them
+     - 3
+     - 4
+   * - pair columns in a field
+     - 2
+     - 2
+   * - field width, 2 x 41.47 + 1.08 um
+     - 84.02 um
+     - 84.02 um
+   * - channel between macro rows
+     - 24.61 um
+     - 11.23 um
+   * - logic field, core width - 2 x (10 + 84.02)
+     - 74.77 um
+     - 115.59 um
+   * - rows left after the cuts
+     - 22,369 um\ :sup:`2`
+     - 29,281 um\ :sup:`2`
+   * - cell density in those rows
+     - 52.3%
+     - 53.1%
+   * - cell density in the logic field alone
+     - 89%
+     - 67%
+
+The channel is (201.69 - 4 x 42.0) / 3 = 11.23 um, so the four macro rows fill
+the core height with lane 0's macros at the north edge of the core and lane
+3's at the south edge. After the 2 um halos, a channel keeps 7.23 um (26 rows)
+for cells. The logic field is 40.8 um wider than the release's, because the
+fields keep their width while the core grows. It alone could hold the cells at
+67%, so the channels are a reserve here rather than a necessity.
+
+The pins are placed by prefix and edge as in the release (see Pins), and their
+counts do not change. The edges are longer, so the pins spread further apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``west_*``
+     - 259
+     - whole edge on M4, about 0.79 um apart
+   * - east
+     - ``east_*``
+     - 258
+     - whole edge on M4, about 0.79 um apart
+   * - north
+     - ``axi_*``, ``aclk``, ``aresetn``
+     - 124
+     - whole edge on M5, about 2.5 um apart
+   * - south
+     - ``clk``, ``rst_n``, ``scan_*``
+     - 37
+     - within 40 um of the middle of the edge on M5
+
+West beats enter along the whole west edge, cross the port column and the west
+field, and reach the input unit in the logic field. Each west bit goes to the
+next register of all four input banks, and each lane reads its own current bank
+at the strobe. A lane's result register lies in its stripe. The output unit
+selects one lane a cycle into the east register, and the east data leaves
+across the east field to the east pins. Both buses cross their field over the
+macros on M6 and in the channels between the macro rows on M4, as in the
+release (see Routing across the fields). The AXI target and the register unit
+sit at the north edge of the logic field, under the north pins, and the table
+access path runs south from them to all four stripes.
+
+A lane's share of a field's height is one macro row and, on average, 8.42 um
+of channel (three channels of 11.23 um for four lanes). It has fewer horizontal
+tracks than in the release, while a lane's macro signals are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Horizontal tracks crossing a field, per lane
+     - ``dunnock_pwl``
+     - ``dunnock_pwl4``
+   * - M6 over the lane's share of the height, at 64 nm
+     - 912
+     - 787
+   * - M4 in the lane's share of channel, at 48 nm
+     - 342
+     - 175
+   * - M6 under the M8 straps (4 um in every 10 um)
+     - -365
+     - -315
+   * - total
+     - 889
+     - 647
+
+The signals of a lane's four macros in a field are at most 4 x 138 = 552 nets,
+and a quarter of a port bus, about 65 nets, crosses with them. That is 617 of
+647 tracks (95%) if every macro had its own write data. The table write data is
+one 64-bit bus for every macro (``table_write_data``), so a field carries
+4 x 74 + 64 = 360 macro nets a lane, and with the bus about 425 tracks (66%).
+The release needs about 446 of 889 (50%) by the same count. The crossing is
+tighter here, and a placement that gives each macro its own copy of the write
+data would leave little room, so the global route's congestion over the fields
+must be checked on the derivative's first routed layout.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock scheme is the release's (see Clocks). The ``clk`` tree starts at the
+middle of the south edge and the ``aclk`` tree on the north edge. The ``aclk``
+root gets delay buffers until its registers' mean arrival is within 6 ps of
+``clk``'s. The macro clock pins come off the register tree and get an early
+branch of their own from the ``clk`` port, with its mean arrival brought to
+about 40 ps ahead of the registers, so that the macros' 50 ps hold costs few
+buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Clock tree figure
+     - ``dunnock_pwl``
+     - ``dunnock_pwl4``
+   * - ``clk`` register sinks (scan flops and two synchronizer stages)
+     - 19,099
+     - 25,246
+   * - ``aclk`` register sinks
+     - 175
+     - 175
+   * - macro clock pins on the early branch
+     - 24
+     - 32
+   * - farthest core corner from the ``clk`` port, Manhattan
+     - 308 um
+     - 355 um
+   * - trunk width, east to west
+     - 264.98 um
+     - 305.80 um
+
+The early branch has a third more sinks and reaches the outer macros of lane 0
+about 47 um further from the port than in the release. The register tree has
+32% more sinks and 15% more distance to its farthest corner. Both insertion
+delays therefore grow, and the delay buffers ahead of the early branch and at
+the ``aclk`` root take up the difference as in the release. The insertion delay
+itself costs no port budget, because the budgets count from the mean clock
+arrival at the registers. What costs budget is the spread of the port registers
+about that mean, which grows with the edges of the die. The paths between
+``clk`` and ``aclk`` take whatever offset is left between the two trees after
+the ``aclk`` delay chain, which stops at the first buffer that brings ``aclk``
+within 6 ps of ``clk`` and can overshoot by a buffer's delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Budget
+     - Outside the block
+     - Left inside at SS
+   * - ``clk`` and ``aclk`` setup and hold uncertainty
+     - 26 ps, 8 ps
+     -
+   * - ``clk`` to ``aclk`` paths, setup and hold uncertainty
+     - 56 ps, 38 ps
+     - 869.565 - 56 = 813.6 ps a path
+   * - west inputs and ``west_ready``
+     - 305 ps
+     - 869.565 - 305 - 26 = 538.6 ps
+   * - ``east_ready`` and east outputs
+     - 390 ps
+     - 869.565 - 390 - 26 = 453.6 ps
+   * - AXI inputs and outputs
+     - 870 ps
+     - 1,739.13 - 870 - 26 = 843.1 ps
+
+The fields keep their widths, so a port bit travels as far from its pin to the
+logic field as in the release. The west fan-out to four banks and the east
+register's select from four stripes spread over 201.69 um are longer than in the
+release. The east register is the last register before the east pins, so its
+select path from a lane's result register is a register-to-register path of a
+whole cycle and not part of the port budget.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid script is unchanged (see Power grid). The M9 straps stand at the
+same offsets from the core, ``VSS`` at x = 2.08 + 5k um and ``VDD`` at
+x = 4.58 + 5k um. The bump lattices are placed from the die centre, which is now
+(152.901, 101.925) um. Each rail's lattice sits a quarter pitch (10 um) from
+the centre and steps 40 um until the die edge, and each bump column is moved to
+the nearest M9 strap of its rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Bumps
+   * - ``VDD``
+     - 24.58 + 40i, i from 0 to 7
+     - 11.93 + 40j, j from 0 to 4
+     - 8 x 5 = 40
+   * - ``VSS``
+     - 2.08 + 40i, i from 0 to 7
+     - 31.93 + 40j, j from 0 to 4
+     - 8 x 5 = 40
+
+The release has 7 x 4 = 28 bumps on each rail. Sign-off feeds a rail at four
+points, 2 and 6 um either side of the bump centre, on every strap of that rail
+within 8 um of the bump centre. A bump therefore covers three straps (12 points)
+unless it lies at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Feed points
+     - ``VDD``
+     - ``VSS``
+   * - 40 bumps x 3 straps x 4 points
+     - 480
+     - 480
+   * - edge column with two straps (five bumps x 4 points)
+     - -20 (x = 304.58)
+     - -20 (x = 2.08)
+   * - south row with its lowest point (y = 5.93) below the straps' ends
+     - -23
+     -
+   * - sign-off feed points
+     - 437
+     - 460
+
+The power grid stage of the derivative writes the same 437 and 460 points. The
+release has 320 points on each rail. The bumps at x = 2.08 and x = 304.58
+reach past the west and east edges of the die by 5.9 and 6.8 um, as the
+release's edge bumps do, and the die's bump map must match the table above or
+the drop must be analysed again.
+
+The static drop on each rail must stay within 3% of the supply, which is
+18.9 mV at 0.63 V and 21 mV at 0.70 V, and the block keeps the whole 3% as its
+own share. The release measured 1.73% (12.1 mV at 0.70 V) on its worse rail
+(run signoff-4), at a macro of the west field. The derivative's power below is
+scaled from the release's workload power, so it is an estimate twice over. The
+macros are counted, as in the release, at their model's typical figure (3.22 mW
+each in the workload) plus the 5 mW each of the block requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - ``dunnock_pwl`` (signoff-4)
+     - ``dunnock_pwl4`` (estimate)
+   * - macros, model figure and 5 mW each
+     - 24 x 8.22 = 197.4 mW
+     - 32 x 8.22 = 263.2 mW
+   * - of which the 5 mW estimate
+     - 120 mW
+     - 160 mW
+   * - standard cells, scaled by cell count
+     - 24.1 mW
+     - 32.5 mW
+   * - total at TT
+     - 221.5 mW
+     - 295.7 mW
+   * - current at 0.70 V
+     - 316 mA
+     - 422 mA
+   * - current a bump
+     - 11.3 mA
+     - 10.6 mA
+   * - current a feed point
+     - 0.99 mA
+     - 0.97 mA
+   * - power density over the die
+     - 4.71 mW per 1,000 um\ :sup:`2`
+     - 4.74 mW per 1,000 um\ :sup:`2`
+
+The grid, the bump pitch and the power density are nearly the same, so the
+drop should stay near the release's, with one difference. The worst drop lies
+at a macro, and the derivative's fields hold four macro rows in 201.69 um where
+the release holds three in 175.23 um, 16% more macro current per unit of field
+height. Scaling the release's drop by that gives 1.73 x 1.16 = 2.0% (14 mV at
+0.70 V). Scaling it by the whole block's power, with no credit for the twelve
+more bumps a rail, gives 1.73 x 1.335 = 2.3% as an upper bound. Both are within
+3%, the upper bound with about 4.8 mV of margin at 0.70 V. The lattice meets
+the macros at other points than in the release, so the measured figure can move
+by a few tenths of a point either way.
+
+Scan
+~~~~
+
+There are 16 chains on ``clk`` and one on ``aclk``, on the same ports as in the
+release (see Modes, scan and clock gating). Every register is a scan flop except
+the four synchronizer stages, and the placement deals the ``clk`` flops into a
+4 x 4 grid of tiles with equal counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``dunnock_pwl``
+     - ``dunnock_pwl4``
+   * - registers after synthesis
+     - 19,274
+     - 25,421
+   * - scan flops (less four synchronizer stages)
+     - 19,270
+     - 25,417
+   * - ``aclk`` chain
+     - 173
+     - 173
+   * - ``clk`` flops
+     - 19,097
+     - 25,244
+   * - ``clk`` chains, 25,244 / 16 = 1,577.75
+     - 1,193 or 1,194
+     - 1,577 or 1,578
+   * - one load at 100 MHz, longest chain
+     - 11.9 us
+     - 15.8 us
+
+The ``aclk`` chain holds only the AXI target, which does not depend on
+``LANES``. A pattern loads in 1,578 shift cycles while the previous one unloads,
+so a pattern takes about 15.8 us of shift.
+
+Latency and the east order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step timing is the release's (see Step timing), because the input unit
+counts fixed cycles from the strobe (result write at s + 1140 and the output
+pass from s + 1149) whatever ``LANES`` is. Each lane has its own macros and
+solver, and its own reads have priority over host accesses, so the four lanes
+run the same schedule side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Worst case of one lane
+     - Cycles or edge
+   * - five solves of 166 cycles and five checks, from step cycle 4
+     - last check in step cycle 4 + 5 x 166 + 5 = 839
+   * - with every re-solve turn at the 8-cycle bound (7 measured)
+     - last check in step cycle 843
+   * - result registers written
+     - edge s + 1140
+   * - margin before the result write
+     - 300 cycles (297 at the bound)
+
+Without backpressure the output pass loads lane L into the east register in
+step cycle 1149 + L, and its beat leaves at edge s + 1150 + L. A step sends
+exactly four east beats, in the order lane 0, 1, 2, 3. Lane 3's beat leaves at
+edge s + 1153, 1,153 cycles after the strobe, and three edges after the
+earliest next strobe at s + 1150. Its latency less its place in the order is
+1,150 cycles, as for every lane, and this is the figure that ``latency_min``
+and ``latency_max`` measure (see Verification figures). The 256-bit east port
+carries one result a cycle, so the four results of a step cannot leave at one
+edge. With a strobe every 1,150 cycles, lanes 1 to 3 leave after the next step
+has started, each carrying its own step number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Port use in a step of 1,150 cycles
+     - Cycles
+   * - west beats (one a lane)
+     - 4
+   * - east beats
+     - 4, at s + 1150 to s + 1153
+   * - east cycles without a beat
+     - 1,146
+   * - east backpressure absorbed without a drop
+     - 1,138
+
+The last figure comes from the drop rule (see Drops in the interface
+document). If ``east_ready`` is low for k cycles from edge s + 1150, lane 3 is
+loaded at s + 1152 + k, and it must be loaded no later than the next result
+write at s' + 1140 = s + 2290 when strobes come every 1,150 cycles. So k can
+be up to 1,138 cycles, one fewer than with three lanes. A longer stall drops the
+results that were not yet loaded, as in the release.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The RTL units and the constraints are the release's. The flow takes the level's
+name and ``LANES`` from the Makefile, and only the generated top, the outline in
+the floorplan script and the sign-off configuration belong to the derivative
+alone. Its limits are the release's, except that they carry no die-area goal
+yet. The release's goal holds its outline (47,005 um\ :sup:`2`), and the
+derivative's outline gives 62,337.7 um\ :sup:`2`. The figures in this section
+come from synthesis (run synth-4), the floorplan and power grid stages and the
+release's measurements, so the following are open until the derivative is
+routed and signed off:
+
+* the timing at both corners, and the clock trees' insertion delay and the match
+  of ``aclk`` to ``clk`` on the larger die;
+* the congestion of the datapath crossing over the macro fields, which has less
+  room a lane than in the release;
+* the final cell count and the SLVT share;
+* the workload power and the static drop, which rest on the abstract,
+  typical-only SRAM model and on the release's power scaled by cell count;
+* the die's bump map, which must match the derivative's lattice.
+
+As in the release, the macro timing and power come from the abstract model
+with a typical view only, and every figure that passes through a macro is an
+estimate. The GDS holds no layout for the macros.
