@@ -1,8 +1,8 @@
-# gatesyn script: dunnock_pwl at SS
+# gatesyn script: dunnock_pwl and dunnock_pwl4 at SS
 #
-# gatesyn tools/synth.tcl -out DIR -sdc FILE -cells DIR -lanes N -threads N -effort E RTL_FILES..
+# gatesyn tools/synth.tcl -top NAME -out DIR -sdc FILE -cells DIR -lanes N -threads N -effort E RTL_FILES..
 
-array set option {-out build/synth -sdc constraints/func.sdc -cells build/cells -lanes 4 -threads 8 -effort medium}
+array set option {-top dunnock_pwl -out build/synth -sdc constraints/func.sdc -cells build/cells -lanes 4 -threads 8 -effort medium}
 set rtl_files {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -54,7 +54,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
-read_rtl -top dunnock_pwl -parameter LANES=$option(-lanes) $rtl_files
+read_rtl -top $option(-top) -parameter LANES=$option(-lanes) $rtl_files
 link_design
 
 # Constraints
@@ -79,4 +79,4 @@ report_cell_usage -flat > $out/cell_usage.txt
 report_checks -path_count 20 -group_path_count 5 > $out/worst_paths.txt
 report_estimate -path_count 4 > $out/estimate.txt
 write_register_record -flat $out/registers.tsv
-write_netlist -flat -paths $out/dunnock_pwl.v
+write_netlist -flat -paths $out/$option(-top).v

@@ -17,11 +17,11 @@ SYNTH_THREADS ?= 8
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SOURCE_DIR := build/synth-source
+SOURCE_DIR := $(BUILD)/synth-source
 SYNTH_SOURCES := $(addprefix $(SOURCE_DIR)/,$(RTL_FILES))
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
 NLDM_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -38,7 +38,7 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk constraints/func.sdc $(RTL_FILES)
   $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/synthesis_dont_use.txt
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
-	$(call update_stamp,$@,$(SYNTH_INPUTS) $(SS_LIBS),LANES=$(LANES) $(tool_versions))
+	$(call update_stamp,$@,$(SYNTH_INPUTS) $(SS_LIBS),TOP=$(TOP) LANES=$(LANES) $(tool_versions))
 
 # The RTL is copied first, so that the equivalence job proves the netlist against the
 # very text that synthesis read.
@@ -47,7 +47,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(SYNTH_DIR) $(SOURCE_DIR)
 	cp --parents $(RTL_FILES) $(SOURCE_DIR)/
 	@echo "synthesis of $(TOP), LANES = $(LANES), log in $(SYNTH_DIR)/synth.log"
-	$(SYNTH) tools/synth.tcl -out $(SYNTH_DIR) -sdc constraints/func.sdc -cells $(CELLS_DIR) \
+	$(SYNTH) tools/synth.tcl -top $(TOP) -out $(SYNTH_DIR) -sdc constraints/func.sdc -cells $(CELLS_DIR) \
 	  -lanes $(LANES) -threads $(SYNTH_THREADS) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYNTH_DIR)/synth.log
