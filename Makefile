@@ -1,7 +1,21 @@
-# dunnock_pwl build
+# Dunnock-PWL build
 
-TOP := dunnock_pwl
-LANES ?= 3
+# Level: the release block (three lanes) or its four-lane derivative, each in a build
+# folder of its own so that both can build side by side
+LEVEL ?= dunnock_pwl
+ifeq ($(LEVEL),dunnock_pwl)
+LANES := 3
+BUILD := build
+DESIGN_JSON := design.json
+else ifeq ($(LEVEL),dunnock_pwl4)
+LANES := 4
+BUILD := build/dunnock_pwl4
+DESIGN_JSON := designs/dunnock_pwl4.json
+else
+$(error LEVEL is $(LEVEL); it must be dunnock_pwl or dunnock_pwl4)
+endif
+TOP := $(LEVEL)
+export LEVEL
 CELLS_DIR := build/cells
 SHELL := /bin/bash
 
@@ -9,15 +23,15 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set; it must point at the flow scripts that hold platforms/asap7)
 endif
 
-# RTL files, from design.json once it exists
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("sim/")))')
+# RTL files, from the level's design description
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if not f.startswith("sim/")))')
 ifeq ($(RTL_FILES),)
-$(error design.json gives no RTL files)
+$(error $(DESIGN_JSON) gives no RTL files)
 endif
-UNLISTED_RTL := $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv))
+UNLISTED_RTL := $(filter-out $(RTL_FILES) rtl/dunnock_pwl.sv rtl/dunnock_pwl4.sv,$(wildcard rtl/*.sv))
 ifneq ($(UNLISTED_RTL),)
-$(warning design.json does not list $(UNLISTED_RTL))
+$(warning $(DESIGN_JSON) does not list $(UNLISTED_RTL))
 endif
 else
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -33,10 +47,21 @@ define update_stamp
 endef
 
 .DEFAULT_GOAL := all
-.PHONY: all cells synth synth-timing equiv equiv-fault check-cells check-cells-cases signoff-validate signoff-early FORCE
+.PHONY: all derived-top check-derived-top cells synth synth-timing equiv equiv-fault check-cells check-cells-cases signoff-validate signoff-early FORCE
 FORCE:
 
 all: synth
+
+# Four-lane top, generated from the release top so that the two keep one body
+derived-top:
+	tclsh scripts/derive_top.tcl rtl/dunnock_pwl.sv rtl/dunnock_pwl4.sv
+
+check-derived-top:
+	@mkdir -p build/derived-top
+	tclsh scripts/derive_top.tcl rtl/dunnock_pwl.sv build/derived-top/dunnock_pwl4.sv
+	@cmp -s build/derived-top/dunnock_pwl4.sv rtl/dunnock_pwl4.sv \
+	  || { echo "check-derived-top: rtl/dunnock_pwl4.sv is out of date; run make derived-top"; exit 1; }
+	@echo "check-derived-top: rtl/dunnock_pwl4.sv matches its source"
 
 # Cell list
 
@@ -69,11 +94,11 @@ equiv: $(EQUIV_DIR)/passed
 # The equivalence job must find a difference (exit 1, not a crash or no answer) in a
 # netlist with one gate flipped
 equiv-fault: $(SYNTH_NETLIST)
-	@mkdir -p build/equiv-fault
-	sed -f tests/cases/equiv/flip_gate.sed $(SYNTH_NETLIST) > build/equiv-fault/net.v
-	@if $(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv-fault/run EQUIV_NETLIST=build/equiv-fault/net.v; then \
+	@mkdir -p $(BUILD)/equiv-fault
+	sed -f tests/cases/equiv/flip_gate.sed $(SYNTH_NETLIST) > $(BUILD)/equiv-fault/net.v
+	@if $(MAKE) --no-print-directory equiv EQUIV_DIR=$(BUILD)/equiv-fault/run EQUIV_NETLIST=$(BUILD)/equiv-fault/net.v; then \
 	  echo "equiv-fault: the flipped netlist passed"; exit 1; fi
-	@test "$$(cat build/equiv-fault/run/exit_status 2>/dev/null)" = 1 || \
+	@test "$$(cat $(BUILD)/equiv-fault/run/exit_status 2>/dev/null)" = 1 || \
 	  { echo "equiv-fault: the check ended without finding the difference"; exit 1; }
 	@echo "equiv-fault: the flipped netlist fails, as it must"
 
@@ -97,8 +122,8 @@ signoff-validate:
 	signoff validate signoff/$(TOP).toml
 
 signoff-early: $(SYNTH_NETLIST)
-	@test -f design.json || { echo "signoff-early: design.json is not written yet"; exit 1; }
-	signoff run signoff/$(TOP).toml -j 4 --early $(SYNTH_NETLIST) --out build/signoff-early
+	@test -f $(DESIGN_JSON) || { echo "signoff-early: $(DESIGN_JSON) is not written yet"; exit 1; }
+	signoff run signoff/$(TOP).toml -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early
 
 # Layout and tests
 include flow/flow.mk
@@ -128,6 +153,12 @@ signoff: pnr check-sources
 	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths power-corners
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
+
+# Both levels, one whole sign-off at a time, since each takes most of the memory
+.PHONY: signoff-levels
+signoff-levels:
+	$(MAKE) --no-print-directory LEVEL=dunnock_pwl signoff
+	$(MAKE) --no-print-directory LEVEL=dunnock_pwl4 signoff
 
 # Clock insertion delay and skew of the routed block, at each corner in a session of its own
 .PHONY: clock-report clock-report-bad

@@ -13,11 +13,18 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # Outline
-# The outline is fixed at RTL freeze, so that a new synthesis result moves neither the die
-# nor the LEF. The specification (Floorplan) derives it from 62% utilization of the
-# frozen netlist: 649 rows by 4,867 sites, inset 1.08 um on every side.
-set die_box {0 0 264.978 177.39}
-set core_box {1.08 1.08 263.898 176.31}
+# Each level's outline is fixed at its RTL freeze, so that a new synthesis result moves
+# neither the die nor the LEF. The specification (Floorplan) derives both from 62%
+# utilization of the frozen netlist, inset 1.08 um on every side: 649 rows by 4,867 sites
+# for dunnock_pwl, 747 rows by 5,623 sites for dunnock_pwl4.
+set outlines {
+  dunnock_pwl  {{0 0 264.978 177.39} {1.08 1.08 263.898 176.31}}
+  dunnock_pwl4 {{0 0 305.802 203.85} {1.08 1.08 304.722 202.77}}
+}
+if {![dict exists $outlines $design]} {
+  error "floorplan: no outline for $design"
+}
+lassign [dict get $outlines $design] die_box core_box
 set utilization_band {60.0 64.0}
 initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
 source $track_file

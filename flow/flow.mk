@@ -1,4 +1,4 @@
-# Layout stages of dunnock_pwl
+# Layout stages of dunnock_pwl and dunnock_pwl4
 
 PNR ?= openroad
 PNR_FLAGS ?= -no_splash -threads 8 -exit
@@ -6,8 +6,8 @@ OPENROAD ?= openroad
 OPENROAD_FLAGS ?= -no_splash -exit
 PYTHON_EXE ?= python3
 
-PNR_DIR ?= build/pnr
-NETLIST ?= build/synth/dunnock_pwl.v
+PNR_DIR ?= $(BUILD)/pnr
+NETLIST ?= $(SYNTH_NETLIST)
 FUNC_SDC ?= constraints/func.sdc
 CELLS_DIR ?= build/cells
 LANES ?= 3
@@ -146,4 +146,4 @@ check-route-bad:
 
 # Constraints and taps on the placed design, before routing
 pnr-early: $(PNR_DIR)/2_place.odb
-	signoff run signoff/dunnock_pwl.toml --early $(PNR_DIR)/2_place.def
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff-early-placed

@@ -1,6 +1,6 @@
-# Hand-off views of dunnock_pwl
+# Hand-off views of each level
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_TOLERANCE_PS ?= 2
@@ -16,7 +16,7 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(co
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_check_$(mode)_$(corner).txt)) \
   $(HANDOFF_WORK)/lef_check.txt
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-lef-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-lef-bad handoff-gds-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README handoff-check
 
@@ -167,3 +167,16 @@ handoff-lef-bad: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(PNR_DIR)/
 	@grep -E '^FAIL' $(HANDOFF_WORK)/lef_bad.log || \
 	  { echo "handoff-lef-bad: the check failed without a finding, see $(HANDOFF_WORK)/lef_bad.log"; exit 1; }
 	@echo "handoff-lef-bad: the bad LEF fails, as it must"
+
+# The GDS without its M9 supply pins, and with the VDD and VSS labels swapped
+handoff-gds-bad: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(PNR_DIR)/final.def $(PNR_DIR)/bumps.toml
+	@for case in no_supply_pins swapped_supply_labels; do \
+	  $(PYTHON_EXE) tests/cases/handoff/bad_gds.py $$case $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_WORK)/bad_$$case.gds || exit 1; \
+	  if $(PYTHON_EXE) scripts/handoff_lef.py $(HANDOFF_DIR)/$(TOP).lef $(PNR_DIR)/final.def $(HANDOFF_WORK)/bad_$$case.gds \
+	    $(PNR_DIR)/bumps.toml > $(HANDOFF_WORK)/gds_bad_$$case.log 2>&1; then \
+	    echo "handoff-gds-bad: $$case passed"; exit 1; fi; \
+	  rm -f $(HANDOFF_WORK)/bad_$$case.gds; \
+	  grep -E '^FAIL (VDD|VSS):' $(HANDOFF_WORK)/gds_bad_$$case.log || \
+	    { echo "handoff-gds-bad: $$case failed without a supply finding, see $(HANDOFF_WORK)/gds_bad_$$case.log"; exit 1; }; \
+	done
+	@echo "handoff-gds-bad: both bad GDS files fail, as they must"

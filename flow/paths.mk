@@ -1,6 +1,6 @@
 # Worst paths of the routed block by class
 
-PATHS_DIR ?= build/paths
+PATHS_DIR ?= $(BUILD)/paths
 PATHS_DEF ?= $(PNR_DIR)/final.def
 PATHS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 PATHS_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
@@ -10,7 +10,7 @@ PATHS_SHOWN ?= 10
 PATHS_NEAR_PS ?= 50
 PATHS_TOLERANCE_PS ?= 3
 PATHS_CASES := tests/cases/worst_paths
-PATHS_CASES_DIR ?= build/paths-cases
+PATHS_CASES_DIR ?= $(BUILD)/paths-cases
 PATHS_BAD := unreadable_slack missing_report no_macro_write signoff_differs other_layout
 
 .PHONY: worst-paths worst-paths-cases

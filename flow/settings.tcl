@@ -1,6 +1,4 @@
-# Layout settings shared by every stage of dunnock_pwl
-
-set design dunnock_pwl
+# Layout settings shared by every stage of both levels
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
@@ -11,6 +9,7 @@ proc setting {name default} {
   return $default
 }
 
+set design [setting LEVEL dunnock_pwl]
 set pnr_dir [setting PNR_DIR build/pnr]
 set netlist [setting NETLIST build/synth/$design.v]
 set func_sdc [setting FUNC_SDC constraints/func.sdc]

@@ -6,7 +6,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
 set settings_file [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/settings.tcl"}]
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dunnock_pwl"}]
+set lanes [dict get {dunnock_pwl 3 dunnock_pwl4 4} $level]
 
 set failures 0
 proc check {ok message} {
@@ -62,8 +63,13 @@ check [expr {$utilization >= 60.0 && $utilization <= 64.0}] [format "utilization
 set die [$block getDieArea]
 set die_figures [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [um $value]}]
 set core_figures [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
-check [expr {$die_figures eq {0.000 0.000 264.978 177.390}}] "die box $die_figures (0 0 264.978 177.390)"
-check [expr {$core_figures eq {1.080 1.080 263.898 176.310}}] "core box $core_figures (1.080 1.080 263.898 176.310)"
+set outlines {
+  dunnock_pwl  {{0.000 0.000 264.978 177.390} {1.080 1.080 263.898 176.310}}
+  dunnock_pwl4 {{0.000 0.000 305.802 203.850} {1.080 1.080 304.722 202.770}}
+}
+lassign [dict get $outlines $level] frozen_die frozen_core
+check [expr {$die_figures eq $frozen_die}] "die box $die_figures ($frozen_die)"
+check [expr {$core_figures eq $frozen_core}] "core box $core_figures ($frozen_core)"
 set ratio [expr {double([$core dx]) / [$core dy]}]
 check [expr {abs($ratio - 1.5) <= 0.01}] [format "core %.2f x %.2f um, ratio %.3f (1.5, west and east short)" [um [$core dx]] [um [$core dy]] $ratio]
 

@@ -5,6 +5,7 @@
 
 set folder [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/pnr"}]
 set pending_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "signoff/pending"}]
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dunnock_pwl"}]
 
 proc read_file {path} {
   if {![file exists $path]} {
@@ -21,7 +22,7 @@ set log [read_file $folder/finish.log]
 set pending [expr {[file exists $pending_file] ? [read_file $pending_file] : ""}]
 proc listed {item} {
   global pending
-  return [regexp -line "^dunnock_pwl:$item\[:\\s\]" $pending]
+  return [regexp -line "^$::level:$item\[:\\s\]" $pending]
 }
 
 set failures 0

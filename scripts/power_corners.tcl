@@ -10,7 +10,7 @@ if {[catch {
 
   set corner [setting POWER_CORNER TT]
   set spef [setting POWER_SPEF build/handoff/work/routed.spef]
-  set activity [setting POWER_ACTIVITY build/signoff/dunnock_pwl/activity/activity.tcl]
+  set activity [setting POWER_ACTIVITY build/signoff/$design/activity/activity.tcl]
   foreach file [list $pnr_dir/final.def $spef $func_sdc $activity] {
     if {![file exists $file]} {
       error "$file is missing"

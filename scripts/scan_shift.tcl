@@ -49,7 +49,7 @@ foreach path [list $netlist $chain_list $models $bench] {
   }
 }
 
-set top dunnock_pwl
+set top [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dunnock_pwl"}]
 set chain_count 17
 set aclk_chain 16
 

@@ -20,7 +20,7 @@ read_liberty $lib_dir/fakeram_256x64.lib
 
 # Design
 read_verilog $netlist
-link_design dunnock_pwl
+link_design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dunnock_pwl"}]
 read_sdc $sdc
 
 # Reports

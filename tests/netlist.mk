@@ -1,8 +1,8 @@
 # Netlist simulations: scan shift through every chain, and the reset of both domains
 
-NETSIM_DIR := build/netsim
-SCAN_NETLIST ?= build/pnr/final.v
-SCAN_CHAINS ?= build/pnr/scan_chains.txt
+NETSIM_DIR := $(BUILD)/netsim
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 RESET_NETLIST ?= $(SCAN_NETLIST)
 RESET_CHAINS ?= $(if $(filter $(SCAN_NETLIST),$(RESET_NETLIST)),$(SCAN_CHAINS))
 
