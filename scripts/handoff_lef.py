@@ -13,6 +13,7 @@ ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
 GDS_LAYERS = {f"M{index}": index * 10 for index in range(1, 10)}
 GDS_LAYERS["M1"] = 19
 GDS_LABEL, GDS_PIN, GDS_OUTLINE = 2, 251, (235, 0)
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # Pin sides of the floorplan, and the supply straps of the integration notes (um)
 SIDES = [("west_", "left"), ("east_", "right"), ("axi_", "top"), ("aclk", "top"), ("aresetn", "top")]
@@ -172,8 +173,9 @@ def main():
             continue
         for shape in top.shapes(index).each(db.Shapes.STexts):
             text = shape.text
-            labels[text.string] = (layer, db.Point(text.x // scale, text.y // scale))
-    for name in sorted(set(signal) ^ set(labels)):
+            labels.setdefault(text.string, []).append((layer, db.Point(text.x // scale, text.y // scale)))
+    signal_labels = {name for name in labels if name not in SUPPLIES}
+    for name in sorted(set(signal) ^ signal_labels):
         fail(f"pin {name} is in the {'LEF' if name in signal else 'GDS labels'} alone")
     gds_pins = {layer: gds_region(number, GDS_PIN) for layer, number in GDS_LAYERS.items()}
     sides = {"left": 0, "right": 0, "top": 0, "bottom": 0}
@@ -186,8 +188,10 @@ def main():
         layer, box = shapes[0]
         if (direction, layer, box) != (def_direction, def_layer, def_box):
             fail(f"pin {name}: LEF {direction} {layer} {box}, DEF {def_direction} {def_layer} {def_box}")
-        if name in labels:
-            label_layer, point = labels[name]
+        if len(labels.get(name, [])) > 1:
+            fail(f"pin {name} has {len(labels[name])} labels in the GDS")
+        elif name in labels:
+            label_layer, point = labels[name][0]
             pin_shape = [shape for shape in gds_pins[layer].each() if shape.bbox().contains(point)]
             if label_layer != layer or len(pin_shape) != 1 or pin_shape[0].bbox() != box:
                 fail(f"pin {name}: GDS label on {label_layer}, pin shape {[shape.bbox() for shape in pin_shape]}, LEF {layer} {box}")
@@ -206,7 +210,7 @@ def main():
     supply_region = db.Region()
     with open(feed_path, "rb") as feed_file:
         feed = tomllib.load(feed_file)
-    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+    for net, use in SUPPLIES.items():
         if net not in lef_pins or lef_pins[net][1] != use:
             fail(f"{net} is no {use} pin of the LEF")
             continue
@@ -236,6 +240,46 @@ def main():
               f"as the DEF's stripes, under all {len(points)} feed points")
     if not (supply_region ^ gds_m9).is_empty():
         fail(f"M9: the GDS and the LEF's supply pins differ by {(supply_region ^ gds_m9).area() / 1e6:.3f} um2")
+
+    # Supply pins in the GDS
+    # Every LEF pin shape of a supply must lie under GDS pin shapes of the same layer, on
+    # metal, that carry labels of that net alone. A supply label anywhere else fails too,
+    # because the die's LVS would join the supply there.
+    supply_layers = sorted({layer for net in SUPPLIES for layer, _ in lef_pins.get(net, ["", "", []])[2]})
+    named = {}
+    for layer in supply_layers:
+        on_layer = [(name, point) for name, places in labels.items() for label_layer, point in places if label_layer == layer]
+        unlabelled = 0
+        for polygon in gds_pins[layer].each():
+            names = sorted({name for name, point in on_layer if polygon.inside(point)})
+            if len(names) == 1:
+                named.setdefault((names[0], layer), db.Region()).insert(polygon)
+            elif names:
+                fail(f"{layer}: a GDS pin shape at {polygon.bbox()} carries the labels {', '.join(names)}")
+            else:
+                unlabelled += 1
+        if unlabelled:
+            fail(f"{layer}: {unlabelled} GDS pin shapes carry no label")
+    for net in SUPPLIES:
+        shapes = lef_pins.get(net, ["", "", []])[2]
+        if not shapes:
+            fail(f"{net}: no LEF pin shape to find in the GDS")
+            continue
+        for layer in sorted({layer for layer, _ in shapes}):
+            boxes = [box for shape_layer, box in shapes if shape_layer == layer]
+            pins = named.get((net, layer), db.Region())
+            bare = [box for box in boxes if not (region([box]) - pins).is_empty()]
+            if bare:
+                fail(f"{net}: {len(bare)} of {len(boxes)} LEF pin shapes on {layer} lack a GDS pin shape labelled {net}, such as {bare[0]}")
+            off_metal = pins - gds_region(GDS_LAYERS[layer], 0)
+            if not off_metal.is_empty():
+                fail(f"{net}: {off_metal.area() / 1e6:.3f} um2 of its GDS pin shapes on {layer} lie off the metal")
+            print(f"supply {net} in the GDS: {pins.count()} pin shapes on {GDS_LAYERS[layer]}/{GDS_PIN} labelled {net} on "
+                  f"{GDS_LAYERS[layer]}/{GDS_LABEL}, over {len(boxes) - len(bare)} of {len(boxes)} LEF pin shapes on {layer}")
+        stray = [(layer, point) for layer, point in labels.get(net, [])
+                 if not any(shape_layer == layer and box.contains(point) for shape_layer, box in shapes)]
+        if stray:
+            fail(f"{net}: {len(stray)} GDS labels lie off its LEF pin shapes, such as {stray[0][0]} {stray[0][1]}")
 
     # Obstructions
     # Every GDS shape of a routing layer must lie under an obstruction or a pin of that

@@ -11,6 +11,9 @@ import klayout.db as db
 PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 THRESHOLDS = ("R", "L", "SL")
 MACROS = ("fakeram_256x64",)
+SUPPLY_LAYER = "M9"
+SUPPLY_NETS = ("VDD", "VSS")
+NET_PROPERTY = 1
 
 
 def load_options():
@@ -28,14 +31,44 @@ def load_options():
     return options
 
 
+def add_supply_pins(layout, top, layer_map):
+    """Pin shape and label on each supply stripe of the top layer, as the DEF reader makes for signal pins."""
+    def layer(name):
+        return layout.layer(layer_map.mapping(layer_map.logical(db.LayerInfo(name))))
+
+    drawing, pin, label = (layer(SUPPLY_LAYER + suffix) for suffix in ("", ".PIN", ".LABEL"))
+    stripes = {net: [] for net in SUPPLY_NETS}
+    for shape in top.shapes(drawing).each():
+        net = shape.property(NET_PROPERTY)
+        if net in stripes:
+            stripes[net].append(shape.polygon)
+
+    counts = []
+    for net, polygons in stripes.items():
+        if not polygons:
+            sys.exit(f"merge_gds: the DEF has no {SUPPLY_LAYER} stripe of {net}")
+        properties = layout.properties_id([[NET_PROPERTY, net]])
+        for polygon in polygons:
+            top.shapes(pin).insert(polygon, properties)
+            top.shapes(label).insert(db.Text(net, db.Trans(polygon.bbox().center())))
+        counts.append(f"{len(polygons)} {net}")
+    return f"{SUPPLY_LAYER} supply pins {', '.join(counts)}"
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     def_path, gds_path = sys.argv[1:]
 
     layout = db.Layout()
-    layout.read(def_path, load_options())
+    options = load_options()
+    layout.read(def_path, options)
     top = layout.top_cell()
+
+    # The DEF carries the supplies as special nets without pins, so the reader makes no
+    # pin shape or label for them. Without those the die cannot extract the block's supplies.
+    supply_pins = add_supply_pins(layout, top, options.lefdef_config.layer_map)
+
     # Via cells of the DEF stay as read; placed cells are the kit's and the macros.
     used = {
         layout.cell(index).name
@@ -67,7 +100,7 @@ def main():
         sys.exit(f"merge_gds: no layout for {len(missing)} cells, such as {missing[:5]}")
 
     layout.write(gds_path)
-    print(f"merge_gds: {len(replaced)} cells, top {top.name}, wrote {gds_path}")
+    print(f"merge_gds: {len(replaced)} cells, top {top.name}, {supply_pins}, wrote {gds_path}")
 
 
 if __name__ == "__main__":
