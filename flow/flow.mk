@@ -110,19 +110,21 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 # The same check must refuse settings that let signals onto M8 and M9, and a die that
 # differs from the frozen outline; the floorplan stage must refuse a netlist outside its
 # utilization band
+WIDER_DIE := tests/cases/check_floorplan/$(if $(filter dunnock_pwl4,$(TOP)),wider_die_dunnock_pwl4.sed,wider_die.sed)
 check-floorplan-bad: $(PNR_DIR)/2_place.odb $(NETLIST)
 	@if FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/2_place.def \
 	  LAYOUT_SETTINGS=tests/cases/check_floorplan/signals_on_supply_layers.tcl \
 	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan passed bad settings"; exit 1; \
 	else grep '^FAIL' $(PNR_DIR)/check_floorplan_bad.log; echo "check-floorplan refuses tests/cases/check_floorplan/signals_on_supply_layers.tcl"; fi
-	@sed -f tests/cases/check_floorplan/wider_die.sed $(PNR_DIR)/2_place.def > $(PNR_DIR)/wider_die.def
+	@sed -f $(WIDER_DIE) $(PNR_DIR)/2_place.def > $(PNR_DIR)/wider_die.def
+	@! cmp -s $(PNR_DIR)/2_place.def $(PNR_DIR)/wider_die.def || { echo "$(WIDER_DIE) changed nothing"; exit 1; }
 	@if FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/wider_die.def LAYOUT_SETTINGS=$(FLOW_SETTINGS) \
 	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_outline_bad.log 2>&1; then \
 	  echo "check-floorplan passed a die one site wider"; exit 1; \
 	elif ! grep -q '^FAIL: die box' $(PNR_DIR)/check_floorplan_outline_bad.log; then \
 	  echo "check-floorplan failed the wider die for another reason"; cat $(PNR_DIR)/check_floorplan_outline_bad.log; exit 1; \
-	else grep '^FAIL' $(PNR_DIR)/check_floorplan_outline_bad.log; echo "check-floorplan refuses tests/cases/check_floorplan/wider_die.sed"; fi
+	else grep '^FAIL' $(PNR_DIR)/check_floorplan_outline_bad.log; echo "check-floorplan refuses $(WIDER_DIE)"; fi
 	@rm -f $(PNR_DIR)/wider_die.def
 	@mkdir -p $(PNR_DIR)/larger_flops
 	@sed -f tests/cases/check_floorplan/larger_flops.sed $(NETLIST) > $(PNR_DIR)/larger_flops/netlist.v
