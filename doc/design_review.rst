@@ -6,7 +6,10 @@ plan alone. The reviewers worked concrete cases through it (area and pin counts,
 timing budgets across boundaries and corners, clocks, power and the design's
 hazards) and reported only faults that they could show. Findings R1 to R9 come
 from that review. A second review of the completed plan found S1 to S4. The
-specification and the interface document carry the fixes below.
+specification and the interface document carry the fixes below. The plan of the
+four-lane derivative ``dunnock_pwl4`` (specification, Four-lane derivative) was
+reviewed in the same way, from the block requirements and that section alone,
+and D1 to D8 are its findings.
 
 The last column names the tests and runs that cover each finding. The
 testbench runs are those of the top-level testbench (``make bench``, one run
@@ -189,3 +192,79 @@ each), and the unit testbenches are in ``tests/unit``.
        entry of a loaded impedance matrix in solve 1, zero and negative pivots
        after segment moves, each beat compared with the model) and the errors
        vectors of ``tests/unit/lane``.
+   * - D1
+     - East order with four lanes. After a strobe at edge s the beats leave at
+       s + 1150 to s + 1153, so lanes 1 to 3 leave 1 to 3 cycles after 1,150,
+       and lane 3 leaves after the next strobe. The latency figures subtract
+       the lane's place, so they read 1,150 by construction. A core reset at
+       s + 1151 to s + 1153 cuts the burst short.
+     - high
+     - None to the design. One 256-bit port carries one result a cycle, and
+       the order and the measure are those of the release (interface,
+       east port), where lane 0 leaves at exactly s + 1150 and lane L at
+       s + 1150 + L. The derivative section states this reading. A core
+       reset drops the beats not yet accepted, as in the release.
+     - Run ``workload`` at both levels checks the edge of every beat against
+       s + 1150 + L (figures ``bench_latency_min`` and ``bench_latency_max``).
+       A reset inside the east burst is not a separate run.
+   * - D2
+     - Two designs. The release keeps three lanes and 24 macros while the
+       derivative adds a second sign-off level, whose top is generated.
+     - high
+     - None. Release 1.0 is handed over and stays buildable, and the
+       derivative is the four-lane block of the requirements as a level of
+       its own. Its top is generated from the release top, so both keep one
+       body, and only the module name and the ``LANES`` default differ.
+     - ``make check-derived-top`` in CI, and each level's equivalence proof
+       of its netlists against its own top.
+   * - D3
+     - Tracks across the macro fields. With the channel M4 under the M8 via
+       stacks and the north AXI pins counted, a lane's band has about 577
+       tracks, and a per-macro copy of the table write data would need 617 to
+       655.
+     - medium
+     - The table write data stays one bus, and the layout is judged at global
+       route before detailed routing.
+     - Run layout-4: global route of the placed derivative and its
+       congestion map, then detailed routing with no violation.
+   * - D4
+     - West fan-out. Each west bit and the strobe reach the next-state logic
+       of all four banks, up to about 300 um from the pin, inside the 305 ps
+       west budget, and the plan gave no figure for it.
+     - medium
+     - None before layout. The port paths are timed like all others.
+     - Sign-off slack at SS and FF with 5% OCV (run signoff-5) and the worst
+       paths by class, ``west input`` among them.
+   * - D5
+     - Insertion delay under OCV. Port paths lose about 5% of the insertion
+       delay, and ``clk`` to ``aclk`` paths about 5% of both trees, so the
+       added 30 ps of crossing uncertainty is used up near 300 ps of insertion.
+     - medium
+     - The crossing paths are timed with the tree's own delays and the 5%
+       OCV, so the sign-off slack already counts this loss. The insertion and
+       the ``aclk`` offset are reported at both corners.
+     - ``make LEVEL=dunnock_pwl4 clock-report`` (insertion, skew and the
+       crossing offset at SS and FF) and sign-off slack at both corners.
+   * - D6
+     - Static drop at 0.63 V. The plan's currents were at 0.70 V, and the
+       macros were counted at 8.22 mW, not the 5 mW of the requirements.
+     - medium
+     - The plan's estimate is only a guide. The limit that counts is the
+       sign-off drop analysis, with 5 mW for each macro from the limits.
+     - Sign-off ``ir`` on the routed derivative (run signoff-5).
+   * - D7
+     - No die-area goal. The derivative's limits carry none, so a layout on
+       any outline could pass.
+     - medium
+     - The outline stands in the floorplan script and is held by the
+       floorplan check, die and core boxes to the nanometre. The die area
+       (62,337.7 um2) is to join the limits.
+     - ``make LEVEL=dunnock_pwl4 check-floorplan`` in CI, and its bad case of
+       a die one site wider.
+   * - D8
+     - Latency margin. 1140 - 839 = 301 was given as 300 and 1140 - 843 as
+       297, so the two figures counted differently.
+     - low
+     - Both count the step cycles after the last check up to the write,
+       840 to 1139, so 300 and 296 at the 8-cycle bound.
+     - Lane testbench figure ``lane_finish_cycle_max`` (839).

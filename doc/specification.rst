@@ -893,7 +893,7 @@ table windows follow ``LANES`` as the interface document defines them.
 Size
 ~~~~
 
-The first synthesis of the derivative (run synth-4) used the release's script
+The first synthesis of the derivative (run synth-3) used the release's script
 and settings.
 
 .. list-table::
@@ -901,7 +901,7 @@ and settings.
    :widths: 50 50
 
    * - Figure
-     - synth-4
+     - synth-3
    * - instances
      - 101,233 (101,201 standard cells and 32 macros)
    * - registers
@@ -924,7 +924,7 @@ cells (3.1%) more, and the table shows where they are.
 
    * - Unit
      - Release (``LANES`` = 3)
-     - synth-4 (``LANES`` = 4)
+     - synth-3 (``LANES`` = 4)
      - Over the prediction
    * - each lane
      - 23,060 to 23,125
@@ -979,7 +979,7 @@ Outline
 ~~~~~~~
 
 The outline is derived as the release's was (see Outline and core), from the
-cell area that the floorplan stage reads from the LEF sizes of the synth-4
+cell area that the floorplan stage reads from the LEF sizes of the synth-3
 netlist, at 62% starting utilization. The outline is the die box, so we hold the
 die box, not the core, to 1.5:1.
 
@@ -1019,7 +1019,7 @@ rows by 4,867 sites), derived with the core at 1.5:1, which leaves its die at
 macro area.
 
 The same 60% to 64% band applies at the floorplan stage. In this core it takes
-14,273 to 16,723 um\ :sup:`2` of cells, 8% either side of the synth-4 figure.
+14,273 to 16,723 um\ :sup:`2` of cells, 8% either side of the synth-3 figure.
 The floorplan check holds the derivative's die and core boxes to the figures
 above to the nanometre, as it does the release's.
 
@@ -1392,7 +1392,7 @@ run the same schedule side by side.
    * - result registers written
      - edge s + 1140
    * - margin before the result write
-     - 300 cycles (297 at the bound)
+     - 300 cycles, step cycles 840 to 1139 (296 at the bound)
 
 Without backpressure the output pass loads lane L into the east register in
 step cycle 1149 + L, and its beat leaves at edge s + 1150 + L. A step sends
@@ -1436,7 +1436,7 @@ the floorplan script and the sign-off configuration belong to the derivative
 alone. Its limits are the release's, except that they carry no die-area goal
 yet. The release's goal holds its outline (47,005 um\ :sup:`2`), and the
 derivative's outline gives 62,337.7 um\ :sup:`2`. The figures in this section
-come from synthesis (run synth-4), the floorplan and power grid stages and the
+come from synthesis (run synth-3), the floorplan and power grid stages and the
 release's measurements, so the following are open until the derivative is
 routed and signed off:
 
