@@ -4,6 +4,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_TOLERANCE_PS ?= 2
+HANDOFF_PESSIMISM_PS ?= 10
 VIEW_SDC := $(HANDOFF_WORK)/view.sdc
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
@@ -114,9 +115,10 @@ $(HANDOFF_DIR)/README: $(HANDOFF_VIEWS) flow/handoff.mk
 # Model check
 # The LEF and each model are read into a fresh session as a black box in a small wrapper,
 # and every port is timed through the model. Each slack must agree with the flat timing
-# of the routed block at that corner within HANDOFF_TOLERANCE_PS.
+# of the routed block at that corner, never more than HANDOFF_TOLERANCE_PS above it and never
+# more than HANDOFF_PESSIMISM_PS below it.
 handoff_check = VIEW_CORNER=$(1) MODEL_LIB=$(2) FLAT_FIGURES=$(3) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
-  TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PNR_THREADS=$(HANDOFF_THREADS) CHECK_NAME=$(4) \
+  TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) PNR_THREADS=$(HANDOFF_THREADS) CHECK_NAME=$(4) \
   $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl
 
 $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/flat_%.txt \

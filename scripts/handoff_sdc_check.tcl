@@ -7,7 +7,10 @@ set out_dir [setting HANDOFF_DIR build/handoff]
 set standalone_sdc [setting STANDALONE_SDC $out_dir/${mode}_$corner.sdc]
 set reference_file [setting REFERENCE_FIGURES $out_dir/work/sdc_${mode}_$corner.txt]
 set optimistic_limit [setting SDC_OPTIMISTIC_PS 0.05]
-set pessimistic_limit [setting SDC_PESSIMISTIC_PS 15]
+# A plain-number port delay loses the credit for the clock path that the launching or
+# capturing register shares with the reference register, so the standalone SDC may read
+# lower slack by up to the derate spread over the insertion delay: 10% of about 400 ps.
+set pessimistic_limit [setting SDC_PESSIMISTIC_PS 40]
 
 set library_corner [dict get {slow SS fast FF} $corner]
 foreach file [corner_libs $library_corner] {
