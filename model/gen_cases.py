@@ -1,4 +1,4 @@
-"""Write the testbench vectors in tests/cases/ from the reference model."""
+"""Write the testbench vectors in tests/cases/ (three lanes) or tests/cases/lanesN/ from the reference model."""
 
 import os
 import random
@@ -533,6 +533,9 @@ def case_backpressure():
     builder.load_tables()
     strobes = full_rate_steps(builder, 18, FIRST_STROBE)
 
+    # The notes below follow the release's three lanes. A fourth lane comes after lane 2 in each
+    # pass and meets the same waits.
+
     # step 1: ready low over the whole pass for 23 cycles
     base = strobes[1]
     builder.ready(base + 1145, False)
@@ -616,13 +619,13 @@ def case_overrun_stale():
     edge = strobes[-1]
 
     # step 2: lane 0 gets no beat, lane 1 two, and the last lane one more on the strobe edge.
-    # Beats for lanes 3, 5 and 7 are discarded.
+    # Beats for lanes LANES, 5 and 7, which the block does not have, are discarded.
     last_lane = LANES - 1
     edge += STEP
     for lane in (1, last_lane):
         builder.beat(edge - STEP + 100 + 9 * lane, lane, 0, builder.choose(lane, 0, 2))
     builder.beat(edge - STEP + 400, 1, 0, builder.choose(1, 0, 3))
-    builder.beat(edge - 3, 3, 0, builder.choose(0, 0, 1))
+    builder.beat(edge - 3, LANES, 0, builder.choose(0, 0, 1))
     builder.beat(edge - 1, 5, 0, builder.choose(0, 0, 1))
     builder.beat(edge - 2, 7, 1, builder.choose(0, 0, 1))
     builder.strobe(edge)
@@ -1247,7 +1250,7 @@ def case_core_reset():
     release = reset + length
     first_handshake = core_reset_first_handshake(reset, length)
     table_read = pm.table_byte_address(1, 4, 1)
-    staged = pm.table_byte_address(2, 1, 200)
+    staged = pm.table_byte_address(LANES - 1, 1, 200)
     builder.read(reset - 4, table_read, flags=FLAG_OVERLAP | FLAG_EITHER, deadline=reset + length + 300)
     builder.write(reset - 4, pm.REGISTER_START_SEGMENT + 4, 0x0FFFFFFF, flags=FLAG_OVERLAP, response=pm.OKAY,
                   deadline=reset + length + 300, model_edge=first_handshake - 2)
@@ -1347,6 +1350,10 @@ def case_axi_reset():
     builder.load_tables()
     strobes = full_rate_steps(builder, 4, FIRST_STROBE)
 
+    # The accesses in the first handshakes go to lane 1 in the release's vectors, and to the highest
+    # lane, which the release does not have, in a derivative's.
+    handshake_lane = 1 if LANES == 3 else LANES - 1
+
     # The upper half reaches the core as lane 0 starts reading its segment table for step 2. It is
     # done, and only its answer is lost. The first handshake after the reset takes a table half and a
     # read together.
@@ -1356,7 +1363,7 @@ def case_axi_reset():
     builder.write(edge, target + 4, 0x41A00000, flags=FLAG_DROPPED)
     builder.axi_reset(edge + 16, 8)
     first_handshake = axi_reset_first_handshake(edge + 16, 8)
-    other = pm.table_byte_address(1, 5, 252)
+    other = pm.table_byte_address(handshake_lane, 5, 252)
     builder.write(edge + 24, other, 0x3FC00000, flags=FLAG_OVERLAP, response=pm.OKAY, taken=first_handshake,
                   deadline=edge + 400)
     builder.read(edge + 24, target + 4, taken=first_handshake, deadline=edge + 400)
@@ -1370,9 +1377,10 @@ def case_axi_reset():
     builder.axi_reset(edge, 8)
     first_handshake = axi_reset_first_handshake(edge, 8)
     value = builder.pack_segments([5, 10, 15, 20, 25, 30])
-    builder.write(edge + 8, pm.REGISTER_START_SEGMENT + 4, value, flags=FLAG_OVERLAP, response=pm.OKAY,
-                  taken=first_handshake, deadline=edge + 200)
-    builder.read(edge + 8, pm.REGISTER_START_SEGMENT + 4, taken=first_handshake, deadline=edge + 200)
+    segment_register = pm.REGISTER_START_SEGMENT + 4 * handshake_lane
+    builder.write(edge + 8, segment_register, value, flags=FLAG_OVERLAP, response=pm.OKAY, taken=first_handshake,
+                  deadline=edge + 200)
+    builder.read(edge + 8, segment_register, taken=first_handshake, deadline=edge + 200)
     builder.read(strobes[3] + 600, pm.REGISTER_STATUS, deadline=strobes[3] + 900)
     return builder.finish(strobes[-1] + STEP + 200)
 
@@ -1403,8 +1411,24 @@ def write_bad_case(factory, directory):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
+def case_folder(lanes):
+    """Vector folder of a lane count, under tests/cases: the release's three lanes at the top."""
+    return "" if lanes == 3 else "lanes%d" % lanes
+
+
 def main(argv):
-    root = argv[1] if len(argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
+    global LANES
+    arguments = list(argv[1:])
+    if arguments[:1] == ["--lanes"] and len(arguments) > 1:
+        LANES = int(arguments[1])
+        arguments = arguments[2:]
+    if not 2 <= LANES <= 5:
+        raise SystemExit("gen_cases: LANES must be 2 to 5")
+    if arguments:
+        root = arguments[0]
+    else:
+        root = os.path.join(os.path.dirname(__file__), "..", "tests", "cases", case_folder(LANES))
+    print("vectors for %d lanes in %s" % (LANES, os.path.normpath(root)))
     for factory in CASES:
         case = factory()
         block, beats = write_case(case, os.path.join(root, case.name))
@@ -1414,6 +1438,7 @@ def main(argv):
         for beat in beats:
             count = (beat.data >> 222) & 7
             counts[count] = counts.get(count, 0) + 1
+        lane_traffic(case, beats)
         flags = {}
         for beat in beats:
             for bit, name in ((pm.FLAG_ERROR, "error"), (pm.FLAG_STALE, "stale"),
@@ -1422,6 +1447,16 @@ def main(argv):
                     flags[name] = flags.get(name, 0) + 1
         print("%-16s %4d beats, %4d AXI, solves %s, flags %s, drops %d" % (
             case.name, len(beats), len(case.operations), dict(sorted(counts.items())), flags, block.drop_count))
+
+
+def lane_traffic(case, beats):
+    """Results of each lane in a run, and how many of them came after a re-solve."""
+    sent = [0] * LANES
+    resolved = [0] * LANES
+    for beat in beats:
+        sent[beat.lane] += 1
+        resolved[beat.lane] += (beat.data >> 222) & 7 > 1
+    print("%-16s beats by lane %s, with a re-solve %s" % (case.name, sent, resolved))
 
 
 CASES = [case_workload, case_backpressure, case_east_stall, case_overrun_stale, case_segment_limits,

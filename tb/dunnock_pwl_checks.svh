@@ -16,6 +16,20 @@ package pwl_checks;
   int finish_cycle_max = 0;
   int reciprocals = 0;
 
+  // the same by lane, so that a run shows every lane solving
+  localparam int LANE_LIMIT = 8;
+  int lane_solves [LANE_LIMIT] = '{default: 0};
+  int lane_turns [LANE_LIMIT] = '{default: 0};
+  int lane_reciprocals [LANE_LIMIT] = '{default: 0};
+
+  // lane number of a checker, from the generate block in its path, or -1
+  function automatic int lane_of(input string where);
+    for (int index = 0; index + 7 < where.len(); index++)
+      if (where.substr(index, index + 6) == "g_lane[")
+        return where.substr(index + 7, index + 7).atoi();
+    return -1;
+  endfunction
+
   function automatic void fail(input string where, input string message);
     errors++;
     if (errors <= 40)
@@ -49,9 +63,11 @@ module pwl_lane_checker (
   localparam int FINISH_LIMIT = 839;
 
   string where;
+  int lane = -1;
 
   initial begin
     where = $sformatf("%m");
+    lane = pwl_checks::lane_of(where);
     pwl_checks::lane_checkers++;
   end
 
@@ -70,6 +86,8 @@ module pwl_lane_checker (
 
       if (solve_end) begin
         pwl_checks::solves++;
+        if (lane >= 0 && lane < pwl_checks::LANE_LIMIT)
+          pwl_checks::lane_solves[lane]++;
         if (solve_cycle < 0)
           pwl_checks::fail(where, "solve ended without a start");
         else begin
@@ -91,6 +109,8 @@ module pwl_lane_checker (
       // the turn runs from the last current to the first reciprocal of the re-solve
       if (first_reciprocal && turn_cycle >= 0) begin
         pwl_checks::turns++;
+        if (lane >= 0 && lane < pwl_checks::LANE_LIMIT)
+          pwl_checks::lane_turns[lane]++;
         if (turn_cycle > pwl_checks::turn_max)
           pwl_checks::turn_max = turn_cycle;
         if (turn_cycle > TURN_LIMIT)
@@ -140,15 +160,20 @@ module pwl_recip_checker (
 );
 
   string where;
+  int lane = -1;
 
   initial begin
     where = $sformatf("%m");
+    lane = pwl_checks::lane_of(where);
     pwl_checks::recip_checkers++;
   end
 
   always @(posedge clk)
-    if (!rst && valid)
+    if (!rst && valid) begin
       pwl_checks::reciprocals++;
+      if (lane >= 0 && lane < pwl_checks::LANE_LIMIT)
+        pwl_checks::lane_reciprocals[lane]++;
+    end
 
   reciprocal_kind: assert property (@(posedge clk) disable iff (rst)
       valid |-> result[30:23] != 8'h00 || result[22:0] == '0)

@@ -6,9 +6,18 @@
 `include "dunnock_pwl_checks.svh"
 `endif
 
+// The level under test: the release top by default, or a derivative named by its design
+// description's bench defines. Each lane count has its own vectors.
+`ifndef DUT_MODULE
+`define DUT_MODULE dunnock_pwl
+`endif
+`ifndef DUT_LANES
+`define DUT_LANES 3
+`endif
+
 module dunnock_pwl_tb;
 
-  localparam int LANES = 3;
+  localparam int LANES = `DUT_LANES;
   localparam logic [31:0] ID_VALUE = 32'h50574C00 + LANES;
   localparam int STIMULUS_SIZE = 2048;
   localparam int AXI_SIZE = 4096;
@@ -68,7 +77,7 @@ module dunnock_pwl_tb;
   logic [16:0]  scan_in = '0;
   logic [16:0]  scan_out;
 
-  dunnock_pwl dut (
+  `DUT_MODULE dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .aclk        (aclk),
@@ -244,6 +253,8 @@ module dunnock_pwl_tb;
 
   // east and latency state
   int expected_index = 0;
+  int lane_beats [8] = '{default: 0};
+  int lane_resolved [8] = '{default: 0};
   int latency_min = 1 << 30;
   int latency_max = -1;
   int strobe_interval_max = 0;
@@ -321,6 +332,9 @@ module dunnock_pwl_tb;
       fail($sformatf("east beat %0d (%s) accepted at edge %0d, expected %0d", expected_index, beat_text(want),
                      got_edge, want_edge));
     latency = got_edge - want_strobe - int'(east_data[227:225]);
+    lane_beats[east_data[227:225]]++;
+    if (east_data[224:222] > 3'd1)
+      lane_resolved[east_data[227:225]]++;
     if (latency < latency_min)
       latency_min = latency;
     if (latency > latency_max)
@@ -666,6 +680,15 @@ module dunnock_pwl_tb;
                      pwl_checks::lane_checkers, pwl_checks::solver_checkers, pwl_checks::recip_checkers, LANES));
     if (last_strobe_edge >= 0 && pwl_checks::solves == 0)
       fail("the lane checkers saw no solve");
+
+    // every lane solves at each strobe, and every run has re-solves on every lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("run %s: lane %0d: %0d solves, %0d re-solve turns, %0d reciprocals", test_name, lane,
+               pwl_checks::lane_solves[lane], pwl_checks::lane_turns[lane], pwl_checks::lane_reciprocals[lane]);
+      if (last_strobe_edge >= 0 && (pwl_checks::lane_solves[lane] == 0 || pwl_checks::lane_turns[lane] == 0))
+        fail($sformatf("the checkers of lane %0d saw %0d solves and %0d re-solve turns", lane,
+                       pwl_checks::lane_solves[lane], pwl_checks::lane_turns[lane]));
+    end
 `endif
   endtask
 
@@ -686,6 +709,9 @@ module dunnock_pwl_tb;
       $display("FIGURE finish_cycle_max %0d", pwl_checks::finish_cycle_max);
 `endif
     end
+    for (int lane = 0; lane < LANES; lane++)
+      $display("run %s: lane %0d: %0d east beats, %0d of them after a re-solve", test_name, lane, lane_beats[lane],
+               lane_resolved[lane]);
     $display("run %s: %0d of %0d east beats, %0d of %0d AXI accesses, %0d errors", test_name, expected_index,
              expected_count, next_operation, operation_count, errors);
     if (errors == 0)
@@ -700,6 +726,8 @@ module dunnock_pwl_tb;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     directory = {"tests/cases/", test_name, "/"};
+    if (LANES != 3)
+      directory = $sformatf("tests/cases/lanes%0d/%s/", LANES, test_name);
     stimulus[0] = 'x;
     operations[0] = 'x;
     expected[0] = 'x;

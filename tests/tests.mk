@@ -6,16 +6,30 @@ BENCH_THREADS ?= 4
 BENCH_TOP := dunnock_pwl_tb
 BENCH_FILES := tb/dunnock_pwl_tb.sv
 BENCH_INCLUDES := tb/dunnock_pwl_checks.svh
-BENCH_DEFINES := +define+BOUND_CHECKS
 BENCH_MODELS := sim/models/fakeram_256x64.v sim/models/ICGx1_ASAP7_75t_R.v
 BENCH_TESTS := workload backpressure east_stall overrun_stale segment_limits error_steps start_segments \
   axi_errors core_reset axi_reset
 BENCH_PERIOD_NS := 0.869565
-VERIF_DIR := build/verif
+VERIF_DIR := $(BUILD)/verif
 
 ifeq ($(RTL_FILES),)
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 endif
+
+# The bench takes the level's top and lane count from the bench defines of its design description,
+# as the sign-off bench does. The release's description has none and the bench's defaults apply.
+DESIGN_BENCH_DEFINES := $(shell $(PYTHON) -c 'import json; \
+  defines = json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or []; \
+  print(" ".join(defines if isinstance(defines, list) else ("%s=%s" % item for item in defines.items())))')
+BENCH_DEFINES := +define+BOUND_CHECKS $(addprefix +define+,$(DESIGN_BENCH_DEFINES))
+ifneq ($(LANES),3)
+ifeq ($(filter DUT_LANES=$(LANES),$(DESIGN_BENCH_DEFINES)),)
+$(error $(DESIGN_JSON) must give the bench define DUT_LANES=$(LANES))
+endif
+endif
+
+# Vectors by lane count: the release's three lanes in tests/cases, others in tests/cases/lanesN
+CASE_LANES := 3 4
 
 .PHONY: model-test cases cases-check bench bench-four-state bench-bad bench-faults
 
@@ -28,21 +42,35 @@ model-test:
 	  echo "the arithmetic self-test passed wrong answers"; exit 1; \
 	else echo "the arithmetic self-test rejects tests/cases/fp32_bad_vectors.txt"; fi
 
-# Vectors: regenerate in place, or regenerate aside and compare with the committed ones
+# Vectors of every lane count: regenerate in place, or regenerate aside and compare with the
+# committed ones. The lane counts run side by side.
 cases:
-	$(PYTHON) -m model.gen_cases tests/cases
+	@mkdir -p $(VERIF_DIR)
+	@failed=0; for lanes in $(CASE_LANES); do \
+	  $(PYTHON) -m model.gen_cases --lanes $$lanes > $(VERIF_DIR)/cases-$$lanes.log 2>&1 & \
+	done; for lanes in $(CASE_LANES); do wait -n || failed=1; done; \
+	for lanes in $(CASE_LANES); do cat $(VERIF_DIR)/cases-$$lanes.log; done; exit $$failed
 
 cases-check:
 	@rm -rf $(VERIF_DIR)/cases && mkdir -p $(VERIF_DIR)/cases
-	$(PYTHON) -m model.gen_cases $(VERIF_DIR)/cases
-	@for test in $(BENCH_TESTS) bad_expectations; do diff -r -q tests/cases/$$test $(VERIF_DIR)/cases/$$test || exit 1; done
-	@echo "tests/cases matches the generator"
+	@failed=0; for lanes in $(CASE_LANES); do \
+	  folder=$$([ $$lanes = 3 ] || echo lanes$$lanes); \
+	  $(PYTHON) -m model.gen_cases --lanes $$lanes $(VERIF_DIR)/cases/$$folder \
+	    > $(VERIF_DIR)/cases/generate-$$lanes.log 2>&1 & \
+	done; for lanes in $(CASE_LANES); do wait -n || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -5 $(VERIF_DIR)/cases/generate-*.log; exit 1; }
+	@for lanes in $(CASE_LANES); do \
+	  folder=$$([ $$lanes = 3 ] || echo lanes$$lanes); \
+	  for test in $(BENCH_TESTS) bad_expectations; do \
+	    diff -r -q tests/cases/$$folder/$$test $(VERIF_DIR)/cases/$$folder/$$test || exit 1; \
+	  done; echo "tests/cases$${folder:+/$$folder} matches the generator at $$lanes lanes"; \
+	done
 
 # Testbench in the two-state simulator, one run per test
 BENCH_BUILD = $(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module $(BENCH_TOP) \
   -Itb $(BENCH_DEFINES) -o bench $(BENCH_MODELS)
 
-$(VERIF_DIR)/verilator/bench: $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_MODELS)
+$(VERIF_DIR)/verilator/bench: $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_MODELS) $(DESIGN_JSON)
 	@mkdir -p $(VERIF_DIR)/verilator
 	$(BENCH_BUILD) --Mdir $(VERIF_DIR)/verilator $(RTL_FILES) $(BENCH_FILES) \
 	  > $(VERIF_DIR)/verilator/build.log 2>&1 || { tail -30 $(VERIF_DIR)/verilator/build.log; exit 1; }
@@ -75,23 +103,35 @@ bench-bad: $(VERIF_DIR)/verilator/bench
 	else echo "the testbench missed wrong expectations"; exit 1; fi
 
 # The testbench must fail on each known fault of tests/cases/bench_faults, applied to a copy of the RTL.
-# Each patch names its runs and the messages that every one of them must print. Every fault has a
-# target of its own, so make -j builds several at once.
+# Each patch names its runs and the messages that every one of them must print. In these, @LANES@
+# stands for the level's lane count, and a message with @LANE@ must be printed for every lane. The
+# derivative's top is derived again from the patched release top, as make derived-top does. Every
+# fault has a target of its own, so make -j builds several at once.
 BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_faults/*.patch))
 FAULT_DIR ?= $(VERIF_DIR)/faults
 FAULT_VERDICTS := $(patsubst tests/cases/bench_faults/%.patch,$(FAULT_DIR)/%.verdict,$(BENCH_FAULTS))
+ifeq ($(TOP),dunnock_pwl)
+FAULT_DERIVE := true
+else
+FAULT_DERIVE = tclsh scripts/derive_top.tcl $1/rtl/dunnock_pwl.sv $1/rtl/$(TOP).sv
+endif
 
 $(FAULT_DIR)/%.verdict: tests/cases/bench_faults/%.patch $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_MODELS) FORCE
 	@rm -rf $(FAULT_DIR)/$* $@ && mkdir -p $(FAULT_DIR)/$* && cp -r rtl $(FAULT_DIR)/$*/
-	@folder=$(FAULT_DIR)/$*; runs=$$(sed -n 's/^run: //p' $<); { \
+	@folder=$(FAULT_DIR)/$*; runs=$$(sed -n 's/^run: //p' $<); \
+	expects=$$(sed -n 's/^expect: //p' $< | sed 's/@LANES@/$(LANES)/g' | while read -r line; do \
+	  if [[ "$$line" == *@LANE@* ]]; then for lane in $$(seq 0 $$(($(LANES) - 1))); do echo "$${line//@LANE@/$$lane}"; done; \
+	  else echo "$$line"; fi; done); { \
 	  if [ -z "$$runs" ]; then echo "missed $*: the patch names no run"; \
 	  elif ! patch -s -d $$folder -p1 < $<; then echo "missed $*: the patch does not apply"; \
+	  elif ! $(call FAULT_DERIVE,$$folder) > $$folder/derive.log 2>&1; then \
+	    echo "missed $*: the top was not derived, see $$folder/derive.log"; \
 	  elif ! $(BENCH_BUILD) --Mdir $$folder/obj $(addprefix $$folder/,$(RTL_FILES)) $(BENCH_FILES) \
 	      > $$folder/build.log 2>&1; then echo "missed $*: build failed, see $$folder/build.log"; \
 	  else for test in $$runs; do \
 	    $$folder/obj/bench +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$folder/$$test.log 2>&1; \
-	    missing=$$(sed -n 's/^expect: //p' $< | while read -r pattern; do \
-	      grep -q -E -- "$$pattern" $$folder/$$test.log || echo "$$pattern"; done); \
+	    missing=$$(echo "$$expects" | while read -r pattern; do \
+	      [ -z "$$pattern" ] || grep -q -E -- "$$pattern" $$folder/$$test.log || echo "$$pattern"; done); \
 	    if grep -q "^BENCH FAIL" $$folder/$$test.log && [ -z "$$missing" ]; \
 	    then echo "caught $* $$test: $$(grep -m1 '^ERROR' $$folder/$$test.log | cut -c1-150)"; \
 	    else echo "missed $* $$test: $${missing:-no BENCH FAIL}, see $$folder/$$test.log"; fi; \
