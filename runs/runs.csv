@@ -12,3 +12,5 @@ paths-1,2026-12-22,worst paths,3,93233,25.6,,14.4,,,,"worst setup at SS and hold
 signoff-4,2026-12-22,whole sign-off,3,93233,25.7,0.0,14.4,0,0,31786.2,"release 1.0: clean checkout of 6180c52, make signoff SIGNOFF_FLAGS=--record, 4,799 s: SIGNOFF PASS with the die-area goal in (47,004 um2), project checks pass, recorded to runs/signoff.csv; drop 1.73%, 221.5 mW"
 handoff-1,2026-12-22,hand-off views,3,93233,,,,,,,"make handoff on the signoff-4 build, 78 s: models within 2 ps of flat timing at both corners on all 676 ports, SDC within +0.05/-15 ps, LEF matches DEF and GDS"
 release-1,2026-12-22,release bars,3,93233,25.7,0.0,14.4,0,0,31786.2,"signoff run --release on the signoff-4 build, 4,601 s: SIGNOFF PASS, 29 passed, lock and record included"
+bench-4,2026-12-23,function checks,4,,,,,,,,"signoff run signoff/dunnock_pwl4.toml --only lock,design,bench,coverage,mutants -j 4, 731 s: all five passed; bench_latency_min/max 1150/1150, bench_step_cycles 1150; 30 of 30 and 18 of 20 mutants caught, survivors pwl_lu_solver.sv:366 and :477 (caught by bound checkers in make bench-faults, 17 of 17 at four lanes); lines 99.4%, branches 98.1%; bench simulation 22.8 s"
+bench-4-release,2026-12-23,function checks,3,,,,,,,,"the same checks on signoff/dunnock_pwl.toml with the bench-4 testbench, 596 s: all five passed, figures as mutants-2 (1150/1150/1150; 28 of 30 and 18 of 20; lines 99.4%, branches 98.1%); bench simulation 20.6 s"
