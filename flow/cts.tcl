@@ -56,17 +56,22 @@ proc register_latency {clock} {
 # aclk to clk's insertion delay
 # The skew between the two trees comes straight off the single-cycle crossings. The
 # builder balances each tree alone, so the aclk root gets a chain of delay buffers at its
-# port until its registers' mean arrival is within 6 ps of clk's.
+# port until its registers' mean arrival is within 6 ps of clk's, or within half the delay
+# that the last buffer added. A chain that ends past clk's arrival by most of a buffer's
+# delay left the derivative's crossings 33 ps apart after routing, since the extracted clk
+# tree comes out faster than this estimate by more than the short aclk tree does.
 set clk_latency [register_latency clk]
 set aclk_port_net [[$block findBTerm aclk] getNet]
 lassign [[$block findBTerm aclk] getFirstPinLocation] found port_x port_y
 set delay_location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) - 5.0}]]
+set buffer_delay 0.0
 for {set stage 0} {$stage < 60} {incr stage} {
   set aclk_latency [register_latency aclk]
-  if {$aclk_latency > $clk_latency - 6.0} break
+  if {$aclk_latency > $clk_latency - max(6.0, $buffer_delay / 2)} break
   insert_buffer -net [$aclk_port_net getName] -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name aclk_delay -net_name aclk_delay -location $delay_location
   estimate_parasitics -placement
+  set buffer_delay [expr {[register_latency aclk] - $aclk_latency}]
 }
 puts [format "cts: register latency clk %.1f ps, aclk %.1f ps after %d delay buffers" \
   $clk_latency [register_latency aclk] $stage]
