@@ -65,6 +65,7 @@ implementation_group() {
   step handoff-model-bad make handoff-check-bad
   step handoff-sdc-bad make handoff-sdc-bad
   step handoff-lef-bad make handoff-lef-bad
+  step handoff-gds-bad make handoff-gds-bad
 
   step scan-shift     make scan-shift
   step scan-shift-bad make scan-shift-bad
@@ -72,17 +73,47 @@ implementation_group() {
   step reset-sim-bad  make reset-sim-bad
 }
 
-# The three groups share no build folder, so they run side by side to keep CI within half an hour.
-# The lines of the first two are printed once they end.
+# Four-lane derivative: its function checks after the unit group, and its flow beside that of
+# the release level, each in its own build folder
+derivative_function_group() {
+  step d-top          make check-derived-top
+  step d-function     signoff run signoff/dunnock_pwl4.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff-function4
+  step d-bench        make LEVEL=dunnock_pwl4 bench
+}
+
+derivative_implementation_group() {
+  step d-synthesis    make LEVEL=dunnock_pwl4 synth
+  step d-cells        make LEVEL=dunnock_pwl4 check-cells
+  step d-equiv        make LEVEL=dunnock_pwl4 equiv
+
+  step d-layout       make LEVEL=dunnock_pwl4 pnr
+  step d-floorplan    make LEVEL=dunnock_pwl4 check-floorplan
+  step d-floorplan-bad make LEVEL=dunnock_pwl4 check-floorplan-bad
+  step d-sources      make LEVEL=dunnock_pwl4 check-sources
+  step d-early        make LEVEL=dunnock_pwl4 pnr-early
+  step d-route        make LEVEL=dunnock_pwl4 check-route
+  step d-equiv-final  make LEVEL=dunnock_pwl4 equiv EQUIV_NETLIST=build/dunnock_pwl4/pnr/final.v EQUIV_DIR=build/dunnock_pwl4/equiv-final
+  step d-cells-final  make LEVEL=dunnock_pwl4 check-cells NETLIST=build/dunnock_pwl4/pnr/final.v
+  step d-scan-shift   make LEVEL=dunnock_pwl4 scan-shift
+  step d-reset-sim    make LEVEL=dunnock_pwl4 reset-sim
+}
+
+# The groups share no build folder, so they run side by side to keep CI near half an hour.
+# The lines of the others are printed once they end.
 rm -f "$log_dir"/results.*
 ( results="$log_dir/results.function"; function_group > "$log_dir/function_group.txt" 2>&1 ) &
 function_pid=$!
-( results="$log_dir/results.unit"; unit_group > "$log_dir/unit_group.txt" 2>&1 ) &
+( results="$log_dir/results.unit"; unit_group > "$log_dir/unit_group.txt" 2>&1
+  results="$log_dir/results.derivative_function"; derivative_function_group > "$log_dir/derivative_function_group.txt" 2>&1 ) &
 unit_pid=$!
+( results="$log_dir/results.derivative_implementation"
+  derivative_implementation_group > "$log_dir/derivative_implementation_group.txt" 2>&1 ) &
+derivative_pid=$!
 results="$log_dir/results.implementation"
 implementation_group
-wait "$function_pid" "$unit_pid"
-cat "$log_dir/function_group.txt" "$log_dir/unit_group.txt"
+wait "$function_pid" "$unit_pid" "$derivative_pid"
+cat "$log_dir/function_group.txt" "$log_dir/unit_group.txt" "$log_dir/derivative_function_group.txt" \
+  "$log_dir/derivative_implementation_group.txt"
 
 passed=$(cat "$log_dir"/results.* | grep -c '^pass ')
 failed=$(cat "$log_dir"/results.* | grep -c '^FAIL ')

@@ -87,7 +87,7 @@ Open points, none of which fails a check (details in [doc/release.rst](doc/relea
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs three groups of steps side by side.
+The test command is `make ci` (what `.ci/run` calls). It runs four groups of steps side by side.
 The first holds the reference model and vectors, the function checks of the sign-off command
 (lock, design, bench, coverage, mutants) and the top-level testbench in both simulators. The
 second holds the testbench against 17 known faults (`make bench-faults`) and the unit benches. The
@@ -95,8 +95,11 @@ third runs synthesis with the cell-list check and the equivalence proof, the ful
 through detailed routing and GDS, the floorplan, routing and feed-point checks, the early sign-off
 run on the placed design, the equivalence proof and cell check of the routed netlist, the clock,
 scan-enable and worst-path reports, the hand-off views with their checks, and the scan-shift and
-reset simulations. Each check that the project writes also runs on a bad input, on which it must
-fail. It ends with a `N passed, N failed` line. On a fresh clone of commit 6180c52, `.ci/run` with
+reset simulations. The fourth carries the four-lane derivative `dunnock_pwl4` through synthesis,
+the equivalence proofs, layout through detailed routing, its floorplan, feed-point and routing
+checks, its early sign-off run and its scan-shift and reset simulations, while its function checks
+and testbench follow the second group. Each check that the project writes also runs on a bad input,
+on which it must fail. It ends with a `N passed, N failed` line. On a fresh clone of commit 6180c52, `.ci/run` with
 an empty HOME passed all 37 steps in 1,506 s, within the half-hour aim, while another sign-off
 run shared the machine.
 
