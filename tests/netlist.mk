@@ -5,6 +5,7 @@ SCAN_NETLIST ?= $(PNR_DIR)/final.v
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 RESET_NETLIST ?= $(SCAN_NETLIST)
 RESET_CHAINS ?= $(if $(filter $(SCAN_NETLIST),$(RESET_NETLIST)),$(SCAN_CHAINS))
+NETSIM_COMMAND = $(NETSIM_FOUR_STATE) +define+DUT_MODULE=$(TOP)
 
 .PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad netsim-models
 
@@ -41,7 +42,7 @@ endef
 scan-shift: $(NETSIM_MODELS)
 	$(need_simulator)
 	@tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) -out $(NETSIM_DIR)/scan_shift \
-	  -models $(NETSIM_MODELS) -simulator "$(NETSIM_FOUR_STATE)" 2>&1 | tee $(NETSIM_DIR)/scan_shift.log; \
+	  -models $(NETSIM_MODELS) -simulator "$(NETSIM_COMMAND)" 2>&1 | tee $(NETSIM_DIR)/scan_shift.log; \
 	  exit $${PIPESTATUS[0]}
 
 # The scan inputs of chains 1 and 2 swapped: the trace and the flush must both fail on those two
@@ -53,7 +54,7 @@ scan-shift-bad: $(NETSIM_MODELS)
 	@! cmp -s $(SCAN_NETLIST) $(NETSIM_DIR)/scan_shift_bad/netlist.v || { echo "scan-shift-bad: the edit changed nothing"; exit 1; }
 	@log=$(NETSIM_DIR)/scan_shift_bad.log; \
 	  tclsh scripts/scan_shift.tcl $(NETSIM_DIR)/scan_shift_bad/netlist.v $(SCAN_CHAINS) -out $(NETSIM_DIR)/scan_shift_bad \
-	    -models $(NETSIM_MODELS) -simulator "$(NETSIM_FOUR_STATE)" > $$log 2>&1; status=$$?; \
+	    -models $(NETSIM_MODELS) -simulator "$(NETSIM_COMMAND)" > $$log 2>&1; status=$$?; \
 	  grep -E "^FAIL|: FAIL|^SCAN SHIFT" $$log; \
 	  [ $$status -eq 1 ] || { echo "scan-shift-bad: ended with $$status, not 1"; exit 1; }; \
 	  [ "$$(grep -E '^chain [0-9]+ length .*: FAIL' $$log | cut -d' ' -f2 | tr '\n' ' ')" = "1 2 " ] || \
@@ -65,7 +66,7 @@ scan-shift-bad: $(NETSIM_MODELS)
 reset-sim: $(NETSIM_MODELS)
 	$(need_simulator)
 	@tclsh scripts/reset_sim.tcl $(RESET_NETLIST) $(if $(RESET_CHAINS),-chains $(RESET_CHAINS)) \
-	  -out $(NETSIM_DIR)/reset_sim -models $(NETSIM_MODELS) -simulator "$(NETSIM_FOUR_STATE)" 2>&1 \
+	  -out $(NETSIM_DIR)/reset_sim -models $(NETSIM_MODELS) -simulator "$(NETSIM_COMMAND)" 2>&1 \
 	  | tee $(NETSIM_DIR)/reset_sim.log; exit $${PIPESTATUS[0]}
 
 # The second stage of the core reset synchronizer cut off: west_ready must be reported unknown.
@@ -76,7 +77,7 @@ reset-sim-bad: $(NETSIM_MODELS)
 	@! cmp -s $(RESET_NETLIST) $(NETSIM_DIR)/reset_sim_bad/netlist.v || { echo "reset-sim-bad: the edit changed nothing"; exit 1; }
 	@log=$(NETSIM_DIR)/reset_sim_bad.log; \
 	  tclsh scripts/reset_sim.tcl $(NETSIM_DIR)/reset_sim_bad/netlist.v $(if $(RESET_CHAINS),-chains $(RESET_CHAINS)) \
-	    -out $(NETSIM_DIR)/reset_sim_bad -models $(NETSIM_MODELS) -simulator "$(NETSIM_FOUR_STATE)" > $$log 2>&1; status=$$?; \
+	    -out $(NETSIM_DIR)/reset_sim_bad -models $(NETSIM_MODELS) -simulator "$(NETSIM_COMMAND)" > $$log 2>&1; status=$$?; \
 	  grep -E "^output .*FAIL|^RESET SIM" $$log; \
 	  [ $$status -eq 1 ] || { echo "reset-sim-bad: ended with $$status, not 1"; exit 1; }; \
 	  grep -q "^output west_ready FAIL" $$log || { echo "reset-sim-bad: west_ready was not reported unknown"; exit 1; }; \

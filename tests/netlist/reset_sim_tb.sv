@@ -1,6 +1,11 @@
 `timescale 1ns/1ps
 // Both resets from an all-X start, in four states: the control outputs must be known once they have acted
 
+// The level's top, dunnock_pwl unless the command line names another
+`ifndef DUT_MODULE
+`define DUT_MODULE dunnock_pwl
+`endif
+
 module reset_sim_tb;
 
   localparam realtime CLK_HALF_PERIOD = 0.435ns;
@@ -28,7 +33,7 @@ module reset_sim_tb;
   wire [16:0] scan_out;
 
   // Data inputs stay unknown: with every valid low they must not reach a control output.
-  dunnock_pwl dut (
+  `DUT_MODULE dut (
     .clk(clk),
     .rst_n(rst_n),
     .aclk(aclk),

@@ -1,6 +1,11 @@
 `timescale 1ns/1ps
 // Scan flush of the routed netlist in shift mode
 
+// The level's top, dunnock_pwl unless the command line names another
+`ifndef DUT_MODULE
+`define DUT_MODULE dunnock_pwl
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 17;
@@ -11,7 +16,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = 'x;
   wire [CHAINS-1:0] scan_out;
 
-  dunnock_pwl dut (
+  `DUT_MODULE dut (
     .clk(clk),
     .rst_n(1'b1),
     .aclk(aclk),
