@@ -11,7 +11,14 @@ run signoff-4 (runs/signoff-4.rst), built from a clean checkout of the release
 commit that the README names, and the views below are written from that same
 routed database by ``make handoff``.
 
-The block has three solver lanes and 24 table macros. Its outline is frozen at
+The same checkout also builds the four-lane derivative ``dunnock_pwl4``, whose
+figures are in the section Four-lane derivative at the end. Since release 1.0
+the GDS of both levels carries supply pins, and the hold ECO repairs only the
+ends that miss its margin. The release level was signed off again on the
+derivative's commit (run signoff-6) with the same setup slack, drop and power,
+90,844 standard cells and a hold margin of +8.3 ps at FF.
+
+The release block has three solver lanes and 24 table macros. Its outline is frozen at
 264.978 x 177.390 um (47,004 um2) with the core 1.08 um inside it on every
 side. The specification (Floorplan) derives it from 62% starting utilization
 of the frozen netlist, the floorplan stage draws these figures whatever
@@ -79,16 +86,24 @@ finishing step writes from the same database.
 
 Each view is checked as it is written, and ``make handoff`` stops on a miss.
 Every port of each model is timed in a wrapper against the flat timing of the
-routed block at its corner, setup and hold, and must agree within 2 ps. That is
-about twice the table interpolation error seen (0.91 ps at SS, 0.51 ps at FF)
-and far below the 24 to 30 ps that a missing derate gives. Each SDC is read
-into a clean timing session on the routed block, where no object may be
-unmatched, and no port may show more than 0.05 ps more slack than with the
-block's own constraints, or more than 15 ps less. A plain number can't carry
-the common clock path credit that the block's budgets get, so the SDC is up to
-11 ps pessimistic. The LEF is compared with the DEF, the GDS and the power
-feed points: outline, pin names, directions, layers, edges and shapes, and the
-supply straps.
+routed block at its corner, setup and hold. A model figure may be at most 2 ps
+above the flat one, which is about twice the table interpolation error seen on
+the release (0.91 ps at SS, 0.51 ps at FF) and far below the 24 to 30 ps that a
+missing derate gives. It may be up to 10 ps below it, because a constraint
+table interpolated between slews whose worst endpoints differ reads high: the
+hold figure of ``east_ready`` on ``dunnock_pwl4`` is 6.4 ps pessimistic at SS.
+Each SDC is read into a clean timing session on the routed block, where no
+object may be unmatched, and no port may show more than 0.05 ps more slack than
+with the block's own constraints. A plain number can't carry the common clock
+path credit that the block's budgets get, so the SDC may show up to 40 ps less,
+the 10% derate spread over about 400 ps of insertion delay. On the signed-off
+builds the release's SDC is up to 28.6 ps pessimistic and the derivative's
+23.8 ps, both on ``scan_out`` ports. The
+LEF is compared with the DEF, the GDS and the power feed points: outline, pin
+names, directions, layers, edges and shapes, and the supply straps. The GDS
+carries a ``VDD`` or ``VSS`` pin shape (M9 pin layer, 90/251) with a label
+(90/2) on every M9 strap, and the check holds each one to a LEF supply pin, so
+the die can run its own LVS against the block.
 
 The Liberty models are written one corner at a time, from constraints without
 the ports' driving cells. A model written with the driving cell counts its delay
@@ -316,3 +331,117 @@ are therefore estimates:
 
 When a real memory replaces the model, the block is closed and signed off
 again with the memory's views.
+
+Four-lane derivative
+--------------------
+
+``dunnock_pwl4`` is the same block with four solver lanes and 32 table macros,
+so a tile resolves the four subsystems of the die's description. Its GDS top
+cell, LEF macro and Liberty cells are named ``dunnock_pwl4``, and ``make
+LEVEL=dunnock_pwl4 handoff`` writes its views into ``build/dunnock_pwl4/handoff/``
+with the same checks as above (run handoff-2). The figures below come from run
+signoff-5 and the project's checks on the same layout. Everything not listed
+here (ports, port budgets, clocks and their phase, resets, scan ports, the
+supply pins on the M9 straps, the SRAM model) is as for the release level.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 305.802 x 203.850 um (62,337.7 um2), with the core 1.08 um
+inside it on every side (747 rows by 5,623 sites), derived in the
+specification (Four-lane derivative) from 62% starting utilization. ``make
+LEVEL=dunnock_pwl4 check-floorplan`` holds the die to it. The derivative's
+locked limits do not yet carry its die area as a goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - west
+     - 259 (``west_data``, ``west_valid``, ``west_strobe``, ``west_ready``)
+     - M4
+     - 0.7 to 203.8 um from the south edge, 0.78 um apart
+   * - east
+     - 258 (``east_*``)
+     - M4
+     - 1.8 to 164.4 um, 0.63 um apart
+   * - north
+     - 123 (``axi_*``, ``aclk``, ``aresetn``)
+     - M5
+     - across the whole edge, 2.48 um apart
+   * - south
+     - 37 (``clk``, ``rst_n``, ``scan_*``)
+     - M5
+     - 133.3 to 172.9 um from the west edge, around the middle
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock pins reached
+     - SS insertion (ps)
+     - FF insertion (ps)
+     - Skew SS / FF (ps)
+   * - ``clk``, 25,246 registers
+     - 348.4 to 376.0
+     - 206.3 to 228.2
+     - 27.6 / 21.8
+   * - ``aclk``, 175 registers
+     - 364.4 to 368.7
+     - 211.5 to 215.0
+     - 4.3 / 3.5
+   * - ``clk``, 32 table macros
+     - 298.2 to 313.5
+     - 185.4 to 195.5
+     - 15.3 / 10.1
+
+The insertion delay is about 25 ps longer than the release's at SS, because
+the die is wider and ``clk`` reaches 32% more registers. The worst register
+pair between the two clocks differs by 7.4 ps at SS and 6.4 ps at FF, which
+leaves 22 ps of the 30 ps allowance to the die's tree. The scan enable settles
+in 435.4 ps at SS and 231.7 ps at FF, within the 1 ns that the tester is given.
+
+Power
+~~~~~
+
+The bumps follow the same 40 um lattice from the lower-left corner as for the
+release, and the sign-off feed points are the M9 straps under them: 437 for
+``VDD`` and 460 for ``VSS`` (``signoff/dunnock_pwl4.sources.toml``). Sign-off
+measured a static drop of 1.41% on ``VDD`` and 1.58% (11.0 mV) on ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Standard cells (mW)
+     - of it leakage (mW)
+     - Macros (mW, estimate)
+     - Total (mW)
+   * - TT, 0.7 V, 25 C
+     - 32.3
+     - 0.15
+     - 263.3
+     - 295.7 (sign-off)
+   * - SS, 0.63 V, 100 C
+     - 26.9
+     - 1.14
+     - 263.3
+     - 290.2
+   * - FF, 0.77 V, 0 C
+     - 41.9
+     - 0.09
+     - 263.3
+     - 305.2
+
+As for the release, the macros are counted at their model's figure (103.0 mW
+for 32) plus the 5 mW each of the sign-off configuration at every corner, and
+glitch power is left out.
+

@@ -1437,17 +1437,19 @@ alone. Its limits are the release's, except that they carry no die-area goal
 yet. The release's goal holds its outline (47,005 um\ :sup:`2`), and the
 derivative's outline gives 62,337.7 um\ :sup:`2`. The figures in this section
 come from synthesis (run synth-3), the floorplan and power grid stages and the
-release's measurements, so the following are open until the derivative is
-routed and signed off:
+release's measurements. The routed and signed-off layout (run signoff-5) gave
+the rest:
 
-* the timing at both corners, and the clock trees' insertion delay and the match
-  of ``aclk`` to ``clk`` on the larger die;
-* the congestion of the datapath crossing over the macro fields, which has less
-  room a lane than in the release;
-* the final cell count and the SLVT share;
-* the workload power and the static drop, which rest on the abstract,
-  typical-only SRAM model and on the release's power scaled by cell count;
-* the die's bump map, which must match the derivative's lattice.
+* setup +25.9 ps at SS and hold +7.4 ps at FF, with the ``aclk`` delay chain
+  ended nearest ``clk``'s arrival (8 buffers), so the crossings are 7.4 ps apart
+  at SS (runs/layout-4.rst);
+* global routing from 10,278 tracks of overflow down to 1, and detailed routing
+  with no violation;
+* 126,055 standard cells at the end, 7.3% of them SLVT;
+* 295.7 mW of workload power at TT and a static drop of 1.58% on the worse
+  rail, both resting on the abstract SRAM model.
+
+The die's bump map must still match the derivative's lattice.
 
 As in the release, the macro timing and power come from the abstract model
 with a typical view only, and every figure that passes through a macro is an

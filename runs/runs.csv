@@ -14,3 +14,10 @@ handoff-1,2026-12-22,hand-off views,3,93233,,,,,,,"make handoff on the signoff-4
 release-1,2026-12-22,release bars,3,93233,25.7,0.0,14.4,0,0,31786.2,"signoff run --release on the signoff-4 build, 4,601 s: SIGNOFF PASS, 29 passed, lock and record included"
 bench-4,2026-12-23,function checks,4,,,,,,,,"signoff run signoff/dunnock_pwl4.toml --only lock,design,bench,coverage,mutants -j 4, 731 s: all five passed; bench_latency_min/max 1150/1150, bench_step_cycles 1150; 30 of 30 and 18 of 20 mutants caught, survivors pwl_lu_solver.sv:366 and :477 (caught by bound checkers in make bench-faults, 17 of 17 at four lanes); lines 99.4%, branches 98.1%; bench simulation 22.8 s"
 bench-4-release,2026-12-23,function checks,3,,,,,,,,"the same checks on signoff/dunnock_pwl.toml with the bench-4 testbench, 596 s: all five passed, figures as mutants-2 (1150/1150/1150; 28 of 30 and 18 of 20; lines 99.4%, branches 98.1%); bench simulation 20.6 s"
+synth-3,2026-12-23,synthesis,4,101233,57.6,0.0,-15.3,,,37553.1,"dunnock_pwl4 from its generated top: 101,201 standard cells, 19% over the 85,000 estimate and 3.1% over the three-lane prediction; OpenSTA at SS with ideal clocks; equivalence passed in 39 s; outline 305.802 x 203.850 um from 62%"
+layout-4,2026-12-23,detailed route and ECO,4,129364,24.7,0.0,13.5,0,0,,"first layout of dunnock_pwl4 (so4-slack1/2): one hold buffer 367 ps of slew at SS, sized up by the ECO; global route from 10,278 to 1 track of overflow, 0 router violations"
+layout-4b,2026-12-23,detailed route and ECO,4,129232,4.2,0.0,12.7,0,0,,"aclk delay chain ended nearest clk (8 buffers, crossings 33.0 to 7.4 ps at SS); ECO padding cost setup at SS unseen: router final report -0.3 ps (so4-slack3)"
+layout-4c,2026-12-23,detailed route and ECO,4,126055,25.9,0.0,7.4,0,0,42440,"ECO repairs only the ends that miss its margin: 4 buffers instead of 3,060; router final report +19.3 ps setup (so4-slack4); the release with the same scripts +25.7 / +8.3 ps (so1-slack1)"
+signoff-5,2026-12-23,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4: clean checkout of 4122287, make LEVEL=dunnock_pwl4 signoff SIGNOFF_FLAGS=--record, 95 min: SIGNOFF PASS, 28 passed with lock; project checks pass; drop 1.58%, 295.7 mW; mutants 30 of 30 and 18 of 20"
+signoff-6,2026-12-23,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same clean checkout of 4122287, make signoff SIGNOFF_FLAGS=--record, 68 min beside signoff-5: SIGNOFF PASS, 28 passed with lock and the die-area goal; project checks pass; drop 1.73%, 221.5 mW"
+handoff-2,2026-12-23,hand-off views,4,126055,,,,,,,"make LEVEL=dunnock_pwl4 handoff on the signoff-5 build, 135 s: models within 6.45 ps of flat timing (pessimistic), SDC at most 23.8 ps pessimistic, GDS supply pins match the LEF; make handoff for the release passed too (0.91 ps, 28.6 ps)"

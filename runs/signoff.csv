@@ -4,16 +4,34 @@ dunnock_pwl,bench_latency_min,1150
 dunnock_pwl,bench_power_from_ns,10755
 dunnock_pwl,bench_power_to_ns,46775
 dunnock_pwl,bench_step_cycles,1150
-dunnock_pwl,cell_area_um2,14932.5
+dunnock_pwl,cell_area_um2,14748.2
 dunnock_pwl,core_area_um2,46053.6
 dunnock_pwl,die_area_um2,47004.4
 dunnock_pwl,excepted_endpoints,8
 dunnock_pwl,exceptions,7
-dunnock_pwl,hold_slack_ns,0.014354
+dunnock_pwl,hold_slack_ns,0.008329
 dunnock_pwl,max_delays_ns,12.6087
 dunnock_pwl,period_ns,0.869565
-dunnock_pwl,power_mw,221.541
+dunnock_pwl,power_mw,221.529
 dunnock_pwl,setup_slack_ns,0.025667
 dunnock_pwl,synth_cells,75054
 dunnock_pwl,timed_endpoints,81628
-dunnock_pwl,wire_length_um,832341
+dunnock_pwl,wire_length_um,828543
+dunnock_pwl4,bench_latency_max,1150
+dunnock_pwl4,bench_latency_min,1150
+dunnock_pwl4,bench_power_from_ns,14209
+dunnock_pwl4,bench_power_to_ns,50230
+dunnock_pwl4,bench_step_cycles,1150
+dunnock_pwl4,cell_area_um2,19968.8
+dunnock_pwl4,core_area_um2,61241.6
+dunnock_pwl4,die_area_um2,62337.7
+dunnock_pwl4,excepted_endpoints,8
+dunnock_pwl4,exceptions,7
+dunnock_pwl4,hold_slack_ns,0.007388
+dunnock_pwl4,max_delays_ns,12.6087
+dunnock_pwl4,period_ns,0.869565
+dunnock_pwl4,power_mw,295.681
+dunnock_pwl4,setup_slack_ns,0.025905
+dunnock_pwl4,synth_cells,101201
+dunnock_pwl4,timed_endpoints,107532
+dunnock_pwl4,wire_length_um,1.12654e+06

@@ -8,82 +8,93 @@ resistance, solves for the six port currents by LU in FP32, moves every port tha
 segment and solves again, up to five times. The results leave on the east port exactly 1,150 core
 cycles after the strobe, whatever the number of solves. Tables are loaded over AXI4-Lite.
 
-The block is one flat level, `dunnock_pwl`, on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with the
-fab's restricted cell list. It has three solver lanes (`LANES = 3`, set from the first full-size
-synthesis, see [runs/synth-2.rst](runs/synth-2.rst)) and 24 `fakeram_256x64` table macros.
+The block is closed flat on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with the fab's restricted cell
+list. This checkout builds two levels of it side by side, from the same RTL units:
 
-![Routed layout](doc/layout.png)
+| Level | Lanes | Table macros | Die (um) | Build | State |
+|---|---|---|---|---|---|
+| `dunnock_pwl` | 3 | 24 | 264.978 x 177.390 | `make ...`, in `build/` | release 1.0 (commit 6180c52); signed off again on this commit, run signoff-6 |
+| `dunnock_pwl4` | 4 | 32 | 305.802 x 203.850 | `make LEVEL=dunnock_pwl4 ...`, in `build/dunnock_pwl4/` | four-lane derivative, signed off, run signoff-5 |
 
-*Routed layout, 265 x 177 um: the macro fields at the west and east edges, a row of four macros
-per lane, and the logic field between them (made by `make pnr-pictures`, flow/picture.tcl, from the
-layout of release 1.0, run signoff-4).*
+The derivative gives a tile the four subsystems of the die's description and the 32 macros of the
+block requirements. Its top, `rtl/dunnock_pwl4.sv`, is generated from the release top by
+`make derived-top` and differs only in its name and `LANES = 4`; its plan is the specification's
+section Four-lane derivative, reviewed in doc/design_review.rst (D1 to D8).
 
-## Release 1.0
+![Routed layout of dunnock_pwl4](doc/layout.png)
 
-Release 1.0 is built from commit 6180c52. A clean checkout of that commit with an empty build folder
-was built and signed off by `make signoff` alone: SIGNOFF PASS with the die-area goal in, recorded
-to runs/signoff.csv, and the project's own checks passed on the same layout (run signoff-4,
-[runs/signoff-4.rst](runs/signoff-4.rst)). On the same build, `signoff run signoff/dunnock_pwl.toml
---release` also gave SIGNOFF PASS, with the lock and record checks in (run release-1), and `make handoff` wrote the views for the die's
-top-level owner and passed their checks (run handoff-1). [doc/release.rst](doc/release.rst) lists
-what the release holds and what stays open, and [doc/integration.rst](doc/integration.rst) tells the
-die's owner how to use it.
+*Routed layout of `dunnock_pwl4`, 306 x 204 um: the macro fields at the west and east edges, four
+lane stripes of four macros a field, and the logic field between them (made by `make
+LEVEL=dunnock_pwl4 pnr-pictures`, flow/picture.tcl, from the layout of run signoff-5).*
 
 ## Targets and results
 
-Figures come from run signoff-4 on the build of commit 6180c52 (RTL frozen at a95807b) and from the
-project's own checks on the same layout. Figures that rest on the abstract, typical-only SRAM model
-are estimates.
+Figures come from the whole sign-off runs on one clean checkout of commit 4122287 with an
+empty build folder (`make LEVEL=... signoff SIGNOFF_FLAGS=--record`: signoff-6 for `dunnock_pwl`,
+signoff-5 for `dunnock_pwl4`) and from the project's own checks on the same layouts. Figures that
+rest on the abstract, typical-only SRAM model are estimates.
 
-| Target (block requirements) | Result | Source |
-|---|---|---|
-| Core clock 1.15 GHz at SS, 0.63 V, 100 C | met: setup slack +25.7 ps (func, SS); TT +148.9, FF +201.9 ps | signoff slack |
-| AXI clock 575 MHz, 2:1 with the core clock | met in the same run | signoff slack |
-| Setup / hold uncertainty 26 / 8 ps, 5% OCV | applied; hold slack +14.4 ps (FF), +34.9 ps (SS) | signoff sdc, slack |
-| West 305 ps, east 390 ps, AXI 870 ps port delays | applied from the mean clock arrival; port skew 8.8 ps | signoff sdc, clocks |
-| Scan shift at 100 MHz | met in `shift` at every corner; 16 clk chains and 1 aclk chain flush | signoff slack, `make scan-shift` |
-| Static IR drop within 3% per rail | 1.73% worst rail (12.1 mV), at 221.5 mW of workload power (estimate) | signoff ir |
-| SLVT on at most 32% of instances | 7.6% (7,106 of 93,233 standard cells) | `make check-cells` on the final netlist |
-| No removed cell in the final netlist | none | `make check-cells` |
-| Fixed latency of 1,150 cycles on every step | 1,150 min and max, sustained at a 1,150-cycle strobe interval | bench workload run |
-| About 85,000 instances | 75,054 synthesized cells, 93,233 standard cells in the final layout | signoff size, placement |
-| Die area at most 47,005 um2 (goal) | 264.978 x 177.390 um, 47,004 um2, frozen outline | signoff goals, `make check-floorplan` |
-| Outline 1.5:1, 62% starting utilization | core 262.8 x 175.2 um (1.500), 62.0% at the floorplan | `make check-floorplan` |
-| Signals on M1 to M7, M8 and M9 for power | met (signals on M2 to M7) | signoff routing, `make check-floorplan` |
-| DRC and LVS | 0 markers; LVS clean (macros as black boxes) | signoff drc, lvs |
-| Clock skew and insertion delay | clk 25.6 ps skew, 326.2 to 351.8 ps; aclk 4.6 ps; clk/aclk crossings 13.2 ps (SS) | `make clock-report` |
-| Scan enable | a tree of 7 levels; settles in 350.3 ps at SS and 188.6 ps at FF | `make scan-enable-report` |
-| Workload power per corner | TT 221.5 mW (sign-off), SS 217.5 mW, FF 228.5 mW, of which 197.4 mW are the macros' estimate | signoff power, `make power-corners` |
+| Target (block requirements) | `dunnock_pwl` (signoff-6) | `dunnock_pwl4` (signoff-5) | Source |
+|---|---|---|---|
+| Core clock 1.15 GHz at SS, 0.63 V, 100 C | met: setup +25.7 ps (SS), +148.0 (TT), +202.8 (FF) | met: setup +25.9 ps (SS), +137.8 (TT), +196.7 (FF) | signoff slack |
+| AXI clock 575 MHz, 2:1 with the core clock | met | met | signoff slack |
+| Setup / hold uncertainty 26 / 8 ps, 5% OCV | applied; hold +8.3 ps (FF), +24.4 ps (SS) | applied; hold +7.4 ps (FF), +32.0 ps (SS) | signoff sdc, slack |
+| West 305 ps, east 390 ps, AXI 870 ps port delays | applied; port skew 8.9 ps | applied; port skew 10.8 ps | signoff sdc, clocks |
+| Scan shift at 100 MHz | met in `shift`; 17 chains flush (19,270 flops) | met in `shift`; 17 chains flush (25,417 flops) | signoff slack, `make scan-shift` |
+| Static IR drop within 3% per rail | 1.73% (12.1 mV), estimate | 1.58% (11.0 mV), estimate | signoff ir |
+| SLVT on at most 32% of instances | 7.8% (7,108 of 90,844) | 7.3% (9,209 of 126,055) | `make check-cells`, final netlist |
+| No removed cell in the final netlist | none | none | `make check-cells` |
+| Fixed latency of 1,150 cycles on every step | 1,150 min and max, 1,150-cycle steps | 1,150 min and max, 1,150-cycle steps, all four lanes | bench workload run |
+| About 85,000 instances, 32 SRAM macros | 75,054 synthesized, 90,844 final; 24 macros | 101,201 synthesized, 126,055 final; 32 macros | signoff size, placement |
+| Outline 1.5:1, 62% starting utilization | 264.978 x 177.390 um, 62.0% | 305.802 x 203.850 um, 62.1% | `make check-floorplan` |
+| Die area goal of the locked limits | 47,004 um2 (at most 47,005) | 62,337.7 um2; no goal in the limits yet | signoff goals |
+| Signals on M1 to M7, M8 and M9 for power | met (signals on M2 to M7) | met (signals on M2 to M7) | signoff routing, `make check-floorplan` |
+| DRC and LVS | 0 markers; LVS clean (macros as black boxes) | 0 markers; LVS clean (macros as black boxes) | signoff drc, lvs |
+| Clock skew and insertion delay (SS) | clk 25.6 ps, 326.1 to 351.7 ps; clk/aclk 13.3 ps | clk 27.6 ps, 348.4 to 376.0 ps; clk/aclk 7.4 ps | `make clock-report` |
+| Scan enable settle time (SS / FF) | 350.1 / 188.4 ps | 435.4 / 231.7 ps | `make scan-enable-report` |
+| Workload power TT / SS / FF | 221.5 / 217.5 / 228.5 mW (macros 197.4, estimate) | 295.7 / 290.2 / 305.2 mW (macros 263.3, estimate) | signoff power, `make power-corners` |
+| Coverage and mutants | 99.4% lines, 98.1% branches; 28 of 30, 18 of 20 | 99.4% lines, 98.1% branches; 30 of 30, 18 of 20 | signoff coverage, mutants |
 
 ## Status
 
-Release 1.0 is signed off (run signoff-4). Every sign-off check passed in both modes at the slow,
-typical and fast corners, the run recorded its figures to runs/signoff.csv, and the
-project's own checks passed on the same layout: floorplan and scan targets, routing against the
-pending list, scan shift through all 17 chains, the four-state reset simulation, the cell list and
-SLVT share, the clock and scan-enable reports, the worst paths by class and the power per corner.
-`signoff/pending` is empty. The RTL is frozen at commit a95807b
-([runs/rtl-freeze.rst](runs/rtl-freeze.rst)); a later RTL change needs a reason from a report, a
-review or a failing test.
+Both levels are signed off on commit 4122287: one clean checkout with an empty build folder gave
+SIGNOFF PASS for `dunnock_pwl` (run signoff-6, [runs/signoff-6.rst](runs/signoff-6.rst)) and for
+`dunnock_pwl4` (run signoff-5, [runs/signoff-5.rst](runs/signoff-5.rst)) at SS, TT and FF in `func`
+and `shift`, with the lock check comparing the locked limits, and the project's own checks passed on
+the same layouts: floorplan and scan targets, routing against the pending list, scan shift through
+all 17 chains, the four-state reset simulation, the cell list and SLVT share, the clock and
+scan-enable reports, the worst paths by class, the power per corner and the hand-off views with their
+checks (run handoff-2). Both runs recorded their figures to runs/signoff.csv. `signoff/pending` is
+empty. The later commits hold only records and documents.
 
-Since runs signoff-2 and signoff-3 the layout builds a placed buffer tree for
-`scan_en` and repairs hold on the routed database at the fast corner alone
-([runs/layout-3.rst](runs/layout-3.rst)), the outline is frozen, the worst paths are sorted by
-class ([runs/paths-1.rst](runs/paths-1.rst)), the testbench checks the re-solve turn, the
-reciprocal's results and the first access after each reset ([runs/mutants-2.rst](runs/mutants-2.rst)),
-and the hand-off views stand alone.
+Release 1.0 is the three-lane block of commit 6180c52 (run signoff-4, [doc/release.rst](doc/release.rst)).
+Since then the GDS of both levels carries `VDD` and `VSS` pin shapes with labels on the M9 straps,
+checked against the LEF, and the hold ECO repairs only the ends that miss its margin, so the release
+level now has 90,844 cells and +8.3 ps of hold margin at FF (+14.4 ps at 1.0). The four-lane
+derivative was planned in the specification (Four-lane derivative), reviewed (doc/design_review.rst,
+D1 to D8), synthesized (run synth-3, [runs/synth-3.rst](runs/synth-3.rst)), laid out
+([runs/layout-4.rst](runs/layout-4.rst)) and tested at four lanes ([runs/bench-4.rst](runs/bench-4.rst)).
+The RTL units are frozen at commit a95807b ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)); the
+derivative adds only its generated top.
 
-Open points, none of which fails a check (details in [doc/release.rst](doc/release.rst)):
+Open points, none of which fails a check:
 
-- LANES is 3, where the die's description assumes four subsystems a tile (runs synth-1, synth-2);
-  the requirements accept 2 to 5 lanes.
+- The derivative's locked limits carry no die-area goal yet. Its outline, 305.802 x 203.850 um
+  (62,337.7 um2), is held by `make LEVEL=dunnock_pwl4 check-floorplan`; release 1.1 waits for it to
+  stand in the limits, and the release bars (`--release`) were not run on this commit.
 - The SRAM model is abstract and typical only, so the macro paths, the power and the drop are
-  estimates, and the block must be signed off again with a real memory's views.
-- Four mutants survive sign-off's draw. Checkers bound into the lanes catch a patch written from
-  each (`make bench-faults`), but the sign-off bench can't compile them.
+  estimates, and both levels must be signed off again with a real memory's views.
+- Two control mutants survive sign-off's draw at both levels (`pwl_lu_solver.sv:366` and `:477`),
+  and at the release level also `pwl_recip.sv:108` and `pwl_lu_solver.sv:90`. Checkers bound into
+  the lanes catch a patch written from each (`make bench-faults`), but the sign-off bench can't
+  compile them.
+- In the east order lanes 1 to 3 leave 1 to 3 cycles after lane 0, and the latency figures count
+  from each lane's place, as the interface specifies (design review D1). A core reset inside the
+  four-beat burst is not a run of its own.
 - The hand-off SDC is checked in the router's timer; in the open timer the block's own constraints
-  give outputs about 30 ps more slack, so the SDC is that much more pessimistic there.
-- Margins are thin: setup +25.7 ps at SS, hold +14.4 ps at FF.
+  give outputs about 30 ps more slack, so the SDC is that much more pessimistic there. Pin access
+  by a top-level router was not tried.
+- Margins are thin: setup +25.7 and +25.9 ps at SS, hold +8.3 and +7.4 ps at FF.
 
 ## Building and testing
 
@@ -105,9 +116,14 @@ run shared the machine.
 
 `make signoff` rebuilds everything from the sources to GDS and runs the whole sign-off command
 (`SIGNOFF_FLAGS=--record` records its figures), then the project's own checks on the final layout.
-`make handoff` writes the views for the die's top-level owner into `build/handoff/` and checks
-them: GDS, abstract LEF, a Liberty timing model and a SPEF for each corner, the netlist, stand-alone
-SDC for each mode and corner, and the cell-list script (doc/integration.rst, Views).
+`LEVEL=dunnock_pwl4` does the same for the derivative, and `make signoff-levels` runs both levels
+one after the other.
+`make handoff` writes the views for the die's top-level owner into `build/handoff/` (the
+derivative's into `build/dunnock_pwl4/handoff/`) and checks them: GDS with its supply pins,
+abstract LEF, a Liberty timing model and a SPEF for each corner, the netlist, stand-alone SDC for
+each mode and corner, and the cell-list script (doc/integration.rst, Views). The derivative's GDS
+top cell, LEF macro and Liberty cell are named `dunnock_pwl4`, so the die can hold both blocks'
+views in one library.
 
 Useful targets: `make cells synth equiv check-cells`, `make pnr` (floorplan to GDS),
 `make bench`, `make bench-four-state` and `make bench-faults` (top-level testbench),
@@ -129,7 +145,8 @@ its own.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `dunnock_pwl.sv` |
+| `rtl/` | SystemVerilog, one module per file; tops `dunnock_pwl.sv` and the generated `dunnock_pwl4.sv` |
+| `designs/` | the derivative's design description (the release's is `design.json`) |
 | `tb/`, `tests/` | top-level testbench, unit benches, netlist simulations, test vectors in `tests/cases/` |
 | `model/` | bit-exact Python reference model and the vector generator |
 | `constraints/` | SDC of the `func` and `shift` modes |
