@@ -13,6 +13,10 @@ NETSIM_FOUR_STATE := $(SIM) sim -nospecify --timescale 1ns/1ps --threads 4
 CTS_ARGS := -max_skew 20
 MACRO_CTS_ARGS := -max_skew 20
 
+# Hold repair of the ECO: only the ends that miss the margin, without the router's padding of
+# ends that already meet it, which the fast-corner session could pay for with setup at SS
+ECO_HOLD_ARGS := -hold_missed_only
+
 SYNTH_THREADS ?= 8
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
