@@ -213,5 +213,6 @@ power-corners: $(CLOCK_SPEF) $(PNR_DIR)/final.def
 
 # Continuous integration
 .PHONY: ci
+# The steps choose their level themselves, so none may inherit this make's exports.
 ci:
-	scripts/ci.sh
+	env -u LEVEL -u PNR_DIR -u NETLIST -u LANES scripts/ci.sh

@@ -30,9 +30,9 @@ hold_summary before
 
 # Repair
 # The margin covers the few picoseconds between this extraction and sign-off's. Only ends
-# that miss it are repaired: this session can't see the slow corner's setup, and padding
-# the ends that already meet it put a 43 ps buffer on a reciprocal path of the derivative
-# and left it 4 ps of setup at SS. Fillers
+# that miss it are repaired (ECO_HOLD_ARGS carries the tool's option for that): this session
+# can't see the slow corner's setup, and padding the ends that already meet it put a 43 ps
+# buffer on a reciprocal path of the derivative and left it 4 ps of setup at SS. Fillers
 # come out first so that the new buffers find room. The cells already placed are locked
 # while the new ones are legalized, so that only the nets of new and resized cells lose
 # their wires and are routed again.
@@ -86,7 +86,7 @@ proc route_changed_cells {masters_before label} {
 remove_fillers
 set masters_before [cell_masters]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[setting ECO_HOLD_ARGS ""]
 route_changed_cells $masters_before hold
 hold_summary "after hold repair"
 

@@ -101,6 +101,13 @@ derivative_implementation_group() {
 # The groups share no build folder, so they run side by side to keep CI near half an hour.
 # The lines of the others are printed once they end.
 rm -f "$log_dir"/results.*
+
+# Both levels' syntheses read the cell list, so it is written once before the groups start.
+if ! make cells > "$log_dir/cell-list.log" 2>&1; then
+  tail -20 "$log_dir/cell-list.log"
+  echo "the cell list could not be built"
+  exit 1
+fi
 ( results="$log_dir/results.function"; function_group > "$log_dir/function_group.txt" 2>&1 ) &
 function_pid=$!
 ( results="$log_dir/results.unit"; unit_group > "$log_dir/unit_group.txt" 2>&1
