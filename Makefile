@@ -40,10 +40,12 @@ endif
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates: its stamp holds
 # their hashes and the settings, and is rewritten only when these differ.
+# The new stamp is written under a name of this shell's own, because CI runs the two levels'
+# makes side by side on the shared cell list.
 define update_stamp
 @mkdir -p $(dir $1)
-@{ sha256sum $2 || echo missing; echo "$3"; } > $1.new
-@if cmp -s $1.new $1; then rm -f $1.new; else mv $1.new $1; echo "inputs of $(dir $1) changed"; fi
+@new=$1.new.$$$$; { sha256sum $2 || echo missing; echo "$3"; } > $$new; \
+  if cmp -s $$new $1; then rm -f $$new; else mv $$new $1; echo "inputs of $(dir $1) changed"; fi
 endef
 
 .DEFAULT_GOAL := all
