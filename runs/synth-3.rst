@@ -53,3 +53,31 @@ a 1.5:1 die of height h gives (1.5h - 2.16)(h - 2.16) = 61,306, so h = 203.97 um
 rows (0.27 um) and sites (0.054 um), the core is 747 rows by 5,623 sites, 303.642 x 201.690 um, and
 the die is 305.802 x 203.850 um (62,337.7 um2, 1.5001:1). The floorplan stage then reads 62.1%
 utilization, and ``make LEVEL=dunnock_pwl4 check-floorplan`` holds both boxes.
+
+Files of the derivative
+-----------------------
+
+The RTL units are the frozen ones. The derivative adds or changes these files, each for the reason
+given.
+
+================================== =====================================================================
+File                               Reason
+================================== =====================================================================
+``rtl/dunnock_pwl4.sv``            the top under the name that the GDS, LEF and Liberty cell must carry,
+                                   with ``LANES`` = 4; generated from ``rtl/dunnock_pwl.sv`` so that the
+                                   two tops keep one body (``make derived-top``, ``check-derived-top``)
+``scripts/derive_top.tcl``         the generator, which changes only the title, module name and default
+``designs/dunnock_pwl4.json``      the derivative's design description, with the bench defines that
+                                   select the four-lane top and vectors
+``signoff/dunnock_pwl4.*``         its sign-off configuration, the copy of its locked limits and its feed
+                                   points, written by the power grid stage
+``tools/synth.tcl``, ``tools.mk``  the top's name from the make level, and build folders by level
+``flow/floorplan.tcl``             the outline of each level
+``scripts/check_floorplan.tcl``    each level's frozen die and core boxes
+``Makefile``, ``flow/*.mk``        ``LEVEL``, which sets the top, ``LANES``, the design description and
+                                   the build folder
+================================== =====================================================================
+
+The layout changes that the derivative's runs called for (the ECO's slew sizing and its repair of
+misses only, the end of the ``aclk`` delay chain) apply to both levels and are recorded in
+runs/layout-4.rst, the testbench changes in runs/bench-4.rst.

@@ -110,9 +110,11 @@ reset simulations. The fourth carries the four-lane derivative `dunnock_pwl4` th
 the equivalence proofs, layout through detailed routing, its floorplan, feed-point and routing
 checks, its early sign-off run and its scan-shift and reset simulations, while its function checks
 and testbench follow the second group. Each check that the project writes also runs on a bad input,
-on which it must fail. It ends with a `N passed, N failed` line. On a fresh clone of commit 6180c52, `.ci/run` with
-an empty HOME passed all 37 steps in 1,506 s, within the half-hour aim, while another sign-off
-run shared the machine.
+on which it must fail. It ends with a `N passed, N failed` line. On a fresh clone of commit bd2983a, `.ci/run` with
+an empty HOME passed all 54 steps of both levels in 1,886 s (31 minutes, just over the half-hour
+aim), while the derivative's whole sign-off shared the machine. The longest steps were the
+derivative's layout (1,017 s), the release's layout (904 s) and the two levels' function checks
+(863 s and 796 s).
 
 `make signoff` rebuilds everything from the sources to GDS and runs the whole sign-off command
 (`SIGNOFF_FLAGS=--record` records its figures), then the project's own checks on the final layout.
