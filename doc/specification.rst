@@ -1153,7 +1153,7 @@ Clock trees
 The clock scheme is the release's (see Clocks). The ``clk`` tree starts at the
 middle of the south edge and the ``aclk`` tree on the north edge. The ``aclk``
 root gets delay buffers until its registers' mean arrival is within 6 ps of
-``clk``'s. The macro clock pins come off the register tree and get an early
+``clk``'s, or within half the delay of the last buffer added. The macro clock pins come off the register tree and get an early
 branch of their own from the ``clk`` port, with its mean arrival brought to
 about 40 ps ahead of the registers, so that the macros' 50 ps hold costs few
 buffers.
@@ -1185,13 +1185,14 @@ The early branch has a third more sinks and reaches the outer macros of lane 0
 about 47 um further from the port than in the release. The register tree has
 32% more sinks and 15% more distance to its farthest corner. Both insertion
 delays therefore grow, and the delay buffers ahead of the early branch and at
-the ``aclk`` root take up the difference as in the release. The insertion delay
-itself costs no port budget, because the budgets count from the mean clock
-arrival at the registers. What costs budget is the spread of the port registers
-about that mean, which grows with the edges of the die. The paths between
-``clk`` and ``aclk`` take whatever offset is left between the two trees after
-the ``aclk`` delay chain, which stops at the first buffer that brings ``aclk``
-within 6 ps of ``clk`` and can overshoot by a buffer's delay.
+the ``aclk`` root take up the difference as in the release. The budgets count from the mean clock arrival at the registers, so the
+insertion delay costs a port budget only through the 5% OCV on it, and the
+spread of the port registers about that mean grows with the edges of the die.
+The paths between ``clk`` and ``aclk`` take whatever offset is left between the
+two trees after the ``aclk`` delay chain. A buffer adds about 25 ps, so the
+chain ends within about 12 ps of ``clk`` at the tree stage, and the extracted
+``clk`` tree comes out faster than its estimate by more than the short ``aclk``
+tree does (runs/layout-4.rst).
 
 .. list-table::
    :header-rows: 1
