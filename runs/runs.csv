@@ -21,3 +21,6 @@ layout-4c,2026-12-23,detailed route and ECO,4,126055,25.9,0.0,7.4,0,0,42440,"ECO
 signoff-5,2026-12-23,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4: clean checkout of 4122287, make LEVEL=dunnock_pwl4 signoff SIGNOFF_FLAGS=--record, 95 min: SIGNOFF PASS, 28 passed with lock; project checks pass; drop 1.58%, 295.7 mW; mutants 30 of 30 and 18 of 20"
 signoff-6,2026-12-23,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same clean checkout of 4122287, make signoff SIGNOFF_FLAGS=--record, 68 min beside signoff-5: SIGNOFF PASS, 28 passed with lock and the die-area goal; project checks pass; drop 1.73%, 221.5 mW"
 handoff-2,2026-12-23,hand-off views,4,126055,,,,,,,"make LEVEL=dunnock_pwl4 handoff on the signoff-5 build, 135 s: models within 6.45 ps of flat timing (pessimistic), SDC at most 23.8 ps pessimistic, GDS supply pins match the LEF; make handoff for the release passed too (0.91 ps, 28.6 ps)"
+ci-2,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of bd2983a with an empty HOME: 54 of 54 steps passed on both levels in 1,886 s, beside the signoff-7 run"
+signoff-7,2026-12-23,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4 on a clean checkout of bd2983a, 113 min beside signoff-8: SIGNOFF PASS, 28 passed; same figures as signoff-5; project checks pass"
+signoff-8,2026-12-23,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same checkout of bd2983a, 83 min: SIGNOFF PASS, 28 passed with the die-area goal; same figures as signoff-6; project checks pass"

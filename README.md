@@ -13,8 +13,8 @@ list. This checkout builds two levels of it side by side, from the same RTL unit
 
 | Level | Lanes | Table macros | Die (um) | Build | State |
 |---|---|---|---|---|---|
-| `dunnock_pwl` | 3 | 24 | 264.978 x 177.390 | `make ...`, in `build/` | release 1.0 (commit 6180c52); signed off again on this commit, run signoff-6 |
-| `dunnock_pwl4` | 4 | 32 | 305.802 x 203.850 | `make LEVEL=dunnock_pwl4 ...`, in `build/dunnock_pwl4/` | four-lane derivative, signed off, run signoff-5 |
+| `dunnock_pwl` | 3 | 24 | 264.978 x 177.390 | `make ...`, in `build/` | release 1.0 (commit 6180c52); signed off again with the current scripts, runs signoff-6 and signoff-8 |
+| `dunnock_pwl4` | 4 | 32 | 305.802 x 203.850 | `make LEVEL=dunnock_pwl4 ...`, in `build/dunnock_pwl4/` | four-lane derivative, signed off, runs signoff-5 and signoff-7 |
 
 The derivative gives a tile the four subsystems of the die's description and the 32 macros of the
 block requirements. Its top, `rtl/dunnock_pwl4.sv`, is generated from the release top by
@@ -29,10 +29,12 @@ LEVEL=dunnock_pwl4 pnr-pictures`, flow/picture.tcl, from the layout of run signo
 
 ## Targets and results
 
-Figures come from the whole sign-off runs on one clean checkout of commit 4122287 with an
-empty build folder (`make LEVEL=... signoff SIGNOFF_FLAGS=--record`: signoff-6 for `dunnock_pwl`,
-signoff-5 for `dunnock_pwl4`) and from the project's own checks on the same layouts. Figures that
-rest on the abstract, typical-only SRAM model are estimates.
+Figures come from the whole sign-off runs on one clean checkout of commit 4122287 with an empty
+build folder (`make LEVEL=... signoff SIGNOFF_FLAGS=--record`: signoff-6 for `dunnock_pwl`,
+signoff-5 for `dunnock_pwl4`) and from the project's own checks on the same layouts. A second
+clean checkout, of commit bd2983a, where the build scripts end, gave the same layouts and figures
+(signoff-8 and signoff-7, [runs/signoff-7.rst](runs/signoff-7.rst)). Figures that rest on the
+abstract, typical-only SRAM model are estimates.
 
 | Target (block requirements) | `dunnock_pwl` (signoff-6) | `dunnock_pwl4` (signoff-5) | Source |
 |---|---|---|---|
@@ -57,7 +59,8 @@ rest on the abstract, typical-only SRAM model are estimates.
 
 ## Status
 
-Both levels are signed off on commit 4122287: one clean checkout with an empty build folder gave
+Both levels are signed off on commit bd2983a (runs signoff-7 and signoff-8) and, with the same
+layouts and figures, on commit 4122287: one clean checkout with an empty build folder gave
 SIGNOFF PASS for `dunnock_pwl` (run signoff-6, [runs/signoff-6.rst](runs/signoff-6.rst)) and for
 `dunnock_pwl4` (run signoff-5, [runs/signoff-5.rst](runs/signoff-5.rst)) at SS, TT and FF in `func`
 and `shift`, with the lock check comparing the locked limits, and the project's own checks passed on
@@ -65,7 +68,7 @@ the same layouts: floorplan and scan targets, routing against the pending list, 
 all 17 chains, the four-state reset simulation, the cell list and SLVT share, the clock and
 scan-enable reports, the worst paths by class, the power per corner and the hand-off views with their
 checks (run handoff-2). Both runs recorded their figures to runs/signoff.csv. `signoff/pending` is
-empty. The later commits hold only records and documents.
+empty. The commits after bd2983a hold only records and documents.
 
 Release 1.0 is the three-lane block of commit 6180c52 (run signoff-4, [doc/release.rst](doc/release.rst)).
 Since then the GDS of both levels carries `VDD` and `VSS` pin shapes with labels on the M9 straps,
