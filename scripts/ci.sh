@@ -29,15 +29,15 @@ function_group() {
   step bench-bad      make bench-bad
   step bench          make bench
   step bench-four-state make bench-four-state
-}
-
-# Unit benches and the testbench against known faults
-unit_group() {
-  step bench-faults   make bench-faults
   step unit-fpu       tests/unit/fpu/run.sh
   step unit-lane      tests/unit/lane/run_lane.sh
   step unit-shared    make -C tests/unit/shared
   step unit-shared-bad make -C tests/unit/shared bad
+}
+
+# The testbench against known faults
+faults_group() {
+  step bench-faults   make bench-faults
 }
 
 # Synthesis, layout at full size through detailed routing, hand-off and netlist simulations
@@ -48,6 +48,10 @@ implementation_group() {
   step equiv          make equiv
 
   step layout         make pnr
+
+  # The checks of the routed layout run in two streams, since none writes what another reads.
+  ( results="$log_dir/results.views"; views_stream > "$log_dir/views_stream.txt" 2>&1 ) &
+  local views_pid=$!
   step floorplan      make check-floorplan
   step floorplan-bad  make check-floorplan-bad
   step sources        make check-sources
@@ -56,6 +60,16 @@ implementation_group() {
   step route-bad      make check-route-bad
   step equiv-final    make equiv EQUIV_NETLIST=build/pnr/final.v EQUIV_DIR=build/equiv-final
   step cells-final    make check-cells NETLIST=build/pnr/final.v
+  step scan-shift     make scan-shift
+  step scan-shift-bad make scan-shift-bad
+  step reset-sim      make reset-sim
+  step reset-sim-bad  make reset-sim-bad
+  wait "$views_pid"
+  cat "$log_dir/views_stream.txt"
+}
+
+# Clock, scan-enable and path reports and the hand-off views of the routed layout
+views_stream() {
   step clock-report   make clock-report
   step clock-bad      make clock-report-bad
   step scan-enable   make scan-enable-report
@@ -66,14 +80,9 @@ implementation_group() {
   step handoff-sdc-bad make handoff-sdc-bad
   step handoff-lef-bad make handoff-lef-bad
   step handoff-gds-bad make handoff-gds-bad
-
-  step scan-shift     make scan-shift
-  step scan-shift-bad make scan-shift-bad
-  step reset-sim      make reset-sim
-  step reset-sim-bad  make reset-sim-bad
 }
 
-# Four-lane derivative: its function checks after the unit group, and its flow beside that of
+# Four-lane derivative: its function checks after the known faults, and its flow beside that of
 # the release level, each in its own build folder
 derivative_function_group() {
   step d-top          make check-derived-top
@@ -110,16 +119,16 @@ if ! make cells > "$log_dir/cell-list.log" 2>&1; then
 fi
 ( results="$log_dir/results.function"; function_group > "$log_dir/function_group.txt" 2>&1 ) &
 function_pid=$!
-( results="$log_dir/results.unit"; unit_group > "$log_dir/unit_group.txt" 2>&1
+( results="$log_dir/results.faults"; faults_group > "$log_dir/faults_group.txt" 2>&1
   results="$log_dir/results.derivative_function"; derivative_function_group > "$log_dir/derivative_function_group.txt" 2>&1 ) &
-unit_pid=$!
+faults_pid=$!
 ( results="$log_dir/results.derivative_implementation"
   derivative_implementation_group > "$log_dir/derivative_implementation_group.txt" 2>&1 ) &
 derivative_pid=$!
 results="$log_dir/results.implementation"
 implementation_group
-wait "$function_pid" "$unit_pid" "$derivative_pid"
-cat "$log_dir/function_group.txt" "$log_dir/unit_group.txt" "$log_dir/derivative_function_group.txt" \
+wait "$function_pid" "$faults_pid" "$derivative_pid"
+cat "$log_dir/function_group.txt" "$log_dir/faults_group.txt" "$log_dir/derivative_function_group.txt" \
   "$log_dir/derivative_implementation_group.txt"
 
 passed=$(cat "$log_dir"/results.* | grep -c '^pass ')
