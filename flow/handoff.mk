@@ -15,9 +15,9 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(foreach cor
   $(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_check_$(mode)_$(corner).txt)) \
-  $(HANDOFF_WORK)/lef_check.txt
+  $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/top/check.txt
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-lef-bad handoff-gds-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-lef-bad handoff-gds-bad handoff-top-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README handoff-check
 
@@ -182,3 +182,29 @@ handoff-gds-bad: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(PNR_DIR)/
 	    { echo "handoff-gds-bad: $$case failed without a supply finding, see $(HANDOFF_WORK)/gds_bad_$$case.log"; exit 1; }; \
 	done
 	@echo "handoff-gds-bad: both bad GDS files fail, as they must"
+
+# Top-level routing trial
+# The abstract alone in a die 25.92 um larger on every side, with a net from each signal
+# pin to a port at the nearest die edge, routed on the block's signal layers
+HANDOFF_TOP := $(HANDOFF_WORK)/top
+
+handoff_top = BLOCK_LEF=$(1) TOP_WORK=$(2) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS) \
+  $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_top.tcl
+
+$(HANDOFF_TOP)/check.txt: $(HANDOFF_DIR)/$(TOP).lef flow/handoff_top.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(HANDOFF_TOP)
+	@$(call handoff_top,$<,$(HANDOFF_TOP)) > $(HANDOFF_TOP)/top.log 2>&1 || \
+	  { grep -E '^FAIL' $(HANDOFF_TOP)/top.log | head -5; grep -E '^top: [0-9]+ of' $(HANDOFF_TOP)/top.log; \
+	    tail -3 $(HANDOFF_TOP)/top.log; exit 1; }
+	@grep -E '^top: ' $(HANDOFF_TOP)/top.log | tee $@
+
+# The abstract with its M4 obstruction over the pins
+handoff-top-bad: $(HANDOFF_DIR)/$(TOP).lef
+	@mkdir -p $(HANDOFF_TOP)/bad
+	@sed -f tests/cases/handoff/covered_pins.sed $< > $(HANDOFF_TOP)/bad/covered_pins.lef
+	@if $(call handoff_top,$(HANDOFF_TOP)/bad/covered_pins.lef,$(HANDOFF_TOP)/bad) > $(HANDOFF_TOP)/bad/top.log 2>&1; then \
+	  echo "handoff-top-bad: the abstract with covered pins passed"; exit 1; fi
+	@grep -q '^FAIL top: ' $(HANDOFF_TOP)/bad/top.log || \
+	  { echo "handoff-top-bad: the trial failed without a finding, see $(HANDOFF_TOP)/bad/top.log"; exit 1; }
+	@grep -E '^FAIL top: ' $(HANDOFF_TOP)/bad/top.log | head -2; grep -E '^top: [0-9]+ of' $(HANDOFF_TOP)/bad/top.log
+	@echo "handoff-top-bad: the abstract with covered pins fails, as it must"
