@@ -37,6 +37,66 @@ outline, each layer less its own pins. The die reaches the signal pins on M4
 and joins ``VDD`` and ``VSS`` only on the M9 straps, under the bumps given in
 the Power section.
 
+Pin access
+----------
+
+``make handoff`` also routes the die's side of every signal pin, with the abstract
+as the only view of the block (``flow/handoff_top.tcl``). The trial reads the
+kit's technology and cell LEFs and the hand-off LEF, places the block unrotated
+and fixed in a die 25.92 um larger on every side, and joins each signal pin by a
+net of its own to a port at the nearest die edge. The ports are on M6 for the M4
+pins and on M7 for the M5 pins, so the router must come down to the pin's layer
+outside the outline and enter along the pin's track. The supplies are not
+routed. Global and detailed routing use M2 to M7. The trial passes when the
+global route has no overflow, the detailed route has no violation, and every
+pin is joined to its port by metal that overlaps no obstruction of the abstract.
+
+The script checks the last condition itself, because the router takes an
+obstruction over a pin for the pin's own metal and wires into it without a
+violation. With M4 obstructed over the whole outline, as the abstract writer
+leaves it, the router still reports no violation, and the trial fails on the
+517 west and east pins, each reached only across the obstruction (``make
+handoff-top-bad``).
+
+Run handoff-3 gave the following on the hand-off LEF of each level, with 4
+threads. The run time is that of the trial script, reading the LEFs included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Level
+     - West, M4
+     - East, M4
+     - North, M5
+     - South, M5
+     - Overflow
+     - Violations
+     - Run time
+   * - ``dunnock_pwl``
+     - 259 of 259
+     - 258 of 258
+     - 124 of 124
+     - 37 of 37
+     - 0
+     - 0
+     - 0.7 s
+   * - ``dunnock_pwl4``
+     - 259 of 259
+     - 258 of 258
+     - 124 of 124
+     - 37 of 37
+     - 0
+     - 0
+     - 0.8 s
+
+At both levels the router drops from the port to M4 or M5 next to the die edge
+and runs the rest of the way on the pin's layer, with about 17,600 um of wire
+(12,900 on M4, 4,000 on M5 and the rest on M6 and M7) and 1,368 vias. The
+same script in OpenROAD's own router, run once by hand on the derivative, gave
+the same counts in 224 s, and that router, too, wired into the covered pins
+without a violation.
+
 Views
 -----
 
@@ -370,7 +430,7 @@ locked limits do not yet carry its die area as a goal.
      - M4
      - 1.8 to 164.4 um, 0.63 um apart
    * - north
-     - 123 (``axi_*``, ``aclk``, ``aresetn``)
+     - 124 (``axi_*``, ``aclk``, ``aresetn``)
      - M5
      - across the whole edge, 2.48 um apart
    * - south
