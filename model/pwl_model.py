@@ -10,6 +10,8 @@ MAX_SOLVES = 5
 STEP_CYCLES = 1150
 RESULT_WRITE_CYCLE = 1140
 SEND_START_CYCLE = 1149
+EARLY_TAP_DELAY = 2
+RESET_CYCLES_MIN = 8
 
 FLAG_ERROR = 1
 FLAG_STALE = 2
@@ -468,6 +470,7 @@ class Block:
         operation_index = 0
         ready = ready_changes.get(start, True)
         reset_until = None
+        ports_close = None
 
         for edge in range(start, stimulus.end + 1):
             if edge in ready_changes:
@@ -476,13 +479,22 @@ class Block:
                 operations[operation_index][1](self, edge)
                 operation_index += 1
 
+            # A core reset closes the ports at edge b + 2, and the east port runs on until then.
+            # West beats and strobes from edge b on leave nothing behind once the reset has cleared
+            # the banks and the lanes, so they are dropped here.
             if edge in resets:
-                self.reset_core()
+                if resets[edge] < RESET_CYCLES_MIN:
+                    raise Ambiguous("core reset at edge %d is shorter than %d cycles" % (edge, RESET_CYCLES_MIN))
                 reset_until = edge + resets[edge]
+                ports_close = edge + EARLY_TAP_DELAY
+            closing = False
             if reset_until is not None:
-                if edge < reset_until:
+                if edge >= reset_until:
+                    reset_until = None
+                elif edge > ports_close:
                     continue
-                reset_until = None
+                else:
+                    closing = True
 
             # east acceptance
             if self.east is not None and ready:
@@ -494,6 +506,10 @@ class Block:
             taken = self._sequence(edge)
             if edge in self.computed:
                 self._write_results(edge, taken)
+            if closing:
+                if edge == ports_close:
+                    self.reset_core()
+                continue
 
             # a strobe takes the banks before this edge's beat
             if edge in strobes:

@@ -265,6 +265,7 @@ module dunnock_pwl_tb;
   // reset windows, counted in clk edges while each reset is low
   int core_reset_edges = 0;
   int axi_reset_edges = 0;
+  int core_reset_edge = -1;
   int core_release_edge = -1;
   int axi_release_edge = -1;
   bit core_reset_settled;
@@ -315,7 +316,13 @@ module dunnock_pwl_tb;
     int want_strobe;
     int got_edge;
     int latency;
-    if (!(rst_n && east_valid === 1'b1 && east_ready))
+
+    // The east port closes after edge b + 2 of a core reset and stays closed past edge a + 2. A
+    // beat that leaves up to edge b + 2 is checked like any other.
+    if (origin >= 0 && core_reset_edge >= 0 && relative_edge() > core_reset_edge + 2
+        && relative_edge() <= core_release_edge + 3 && east_valid !== 1'b0)
+      fail("east_valid high after edge b + 2 of the core reset");
+    if (!(east_valid === 1'b1 && east_ready))
       return;
     got_edge = origin >= 0 ? relative_edge() : -edge_count;
     if (expected_index >= expected_count) begin
@@ -494,6 +501,7 @@ module dunnock_pwl_tb;
           east_ready <= stimulus[stimulus_index][256];
         KIND_CORE_RESET: begin
           rst_n <= 1'b0;
+          core_reset_edge = upcoming;
           core_release_edge = upcoming + int'(stimulus[stimulus_index][279:256]);
         end
         KIND_AXI_RESET: begin
