@@ -74,7 +74,8 @@
       "+test=start_segments",
       "+test=axi_errors",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=east_reset"
     ]
   },
   "spec": "doc/specification.rst",

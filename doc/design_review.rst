@@ -206,7 +206,13 @@ each), and the unit testbenches are in ``tests/unit``.
        reset drops the beats not yet accepted, as in the release.
      - Run ``workload`` at both levels checks the edge of every beat against
        s + 1150 + L (figures ``bench_latency_min`` and ``bench_latency_max``).
-       A reset inside the east burst is not a separate run.
+       Run ``east_reset`` at both levels puts edge b + 2 of a core reset one
+       edge before the first beat and on each beat of the burst, so 0 to
+       ``LANES`` beats are sent. Two more resets come under backpressure,
+       where the waiting beat leaves if ``east_ready`` returns at b + 2 and
+       is lost if it returns at b + 3. The step after each reset comes out
+       whole. ``make bench-faults`` sees the run fail when the east port
+       closes an edge late.
    * - D2
      - Two designs. The release keeps three lanes and 24 macros while the
        derivative adds a second sign-off level, whose top is generated.

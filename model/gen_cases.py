@@ -1345,6 +1345,48 @@ def reset_entry_write(builder, edge, word, delay, written):
     return release + 300
 
 
+def case_east_reset():
+    builder = Builder("east_reset", "core resets whose edge b + 2 falls before the east burst, on each of its beats "
+                      "and under backpressure", 21)
+    builder.load_tables()
+
+    # A cut gives edge b + 2 in cycles after the strobe of the step that it cuts, and under
+    # backpressure the step cycle at which east_ready falls and the edge after b + 2 at which it
+    # rises again. With ready high, lane L's beat leaves at s + 1150 + L, so b + 2 at s + 1149 + n
+    # sends n beats. Under backpressure the waiting beat leaves if ready returns at b + 2 and is
+    # lost if it returns at b + 3.
+    cuts = [(1149 + sent, None, None) for sent in range(LANES + 1)]
+    cuts += [(1160, 1149, 0), (1165, 1151, 1)]
+
+    # Step 0 after each reset comes out whole. Step 1 is cut, and the strobe of step 2 lands
+    # around the reset, where it is lost or its step dies with the lanes.
+    edge = FIRST_STROBE
+    for cut, (tap, stall, resume) in enumerate(cuts):
+        strobes = full_rate_steps(builder, 3, edge)
+        builder.read(strobes[1] + 300, pm.REGISTER_STEP_COUNT, deadline=strobes[1] + 700)
+        builder.read(strobes[1] + 320, pm.REGISTER_DROP_COUNT, deadline=strobes[1] + 700)
+        reset = strobes[1] + tap - 2
+        if stall is not None:
+            builder.ready(strobes[1] + stall, False)
+            builder.ready(reset + 2 + resume, True)
+        length = 24
+        builder.core_reset(reset, length)
+        release = reset + length
+
+        # new start segments for the step after the reset
+        builder.start_segments = [[table.base + 2 + (cut + port) % 6 for port, table in enumerate(builder.ports[lane])]
+                                  for lane in range(LANES)]
+        for lane in range(LANES):
+            builder.write(release + 60 + 10 * lane, pm.REGISTER_START_SEGMENT + 4 * lane,
+                          builder.pack_segments(builder.start_segments[lane]), deadline=release + 400)
+        builder.segments = [list(segments) for segments in builder.start_segments]
+        edge = release + 600
+
+    strobes = full_rate_steps(builder, 2, edge)
+    builder.read(strobes[1] + 300, pm.REGISTER_STEP_COUNT, deadline=strobes[1] + 700)
+    return builder.finish(strobes[-1] + STEP + 300)
+
+
 def case_axi_reset():
     builder = Builder("axi_reset", "AXI reset alone with a table write waiting behind lane reads", 20)
     builder.load_tables()
@@ -1460,7 +1502,8 @@ def lane_traffic(case, beats):
 
 
 CASES = [case_workload, case_backpressure, case_east_stall, case_overrun_stale, case_segment_limits,
-         case_error_steps, case_start_segments, case_axi_errors, case_core_reset, case_axi_reset]
+         case_error_steps, case_start_segments, case_axi_errors, case_core_reset, case_axi_reset,
+         case_east_reset]
 
 if __name__ == "__main__":
     main(sys.argv)
