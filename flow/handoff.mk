@@ -15,9 +15,10 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(foreach cor
   $(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_check_$(mode)_$(corner).txt)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_sta_$(mode)_$(corner).txt)) \
   $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/top/check.txt
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-lef-bad handoff-gds-bad handoff-top-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-sdc-sta-bad handoff-lef-bad handoff-gds-bad handoff-top-bad
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README handoff-check
 
@@ -80,6 +81,70 @@ $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_
 	  if [ $$$$status -ne 0 ]; then tail -5 $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log; rm -f $$@.new; exit 1; fi; mv $$@.new $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
+
+# Stand-alone constraints in the open timer
+# The die and the sign-off time the block in OpenSTA, so each standalone SDC is also read
+# there and held to the same limits against the block's own constraints in that timer.
+# OpenSTA can't unset an input delay that has a reference pin, so the block's constraints
+# and the standalone SDC take a session each. The four modes and corners run side by side.
+STA ?= sta
+HANDOFF_STA_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_STA_RESULTS := $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sdc_sta_%.txt)
+HANDOFF_STA_OWN := $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_own_%.txt)
+
+handoff_sta = HANDOFF_MODE=$(firstword $(subst _, ,$(1))) VIEW_CORNER=$(lastword $(subst _, ,$(1))) \
+  HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=1 \
+  $(STA) -no_splash -exit scripts/handoff_sdc_sta.tcl
+
+# Block's own constraints, one session for each mode and corner
+$(HANDOFF_STA_OWN) &: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef) \
+  $(HANDOFF_MODES:%=constraints/%.sdc) scripts/handoff_sdc_sta.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(HANDOFF_WORK); echo "hand-off SDC in the open timer: the block's own constraints"
+	@cd $(HANDOFF_WORK) && rm -f $(HANDOFF_STA_RUNS:%=sta_own_%.*)
+	@$(foreach run,$(HANDOFF_STA_RUNS),{ STA_FIGURES=$(HANDOFF_WORK)/sta_own_$(run).txt $(call handoff_sta,$(run)) \
+	  > $(HANDOFF_WORK)/sta_own_$(run).log 2>&1; echo $$? > $(HANDOFF_WORK)/sta_own_$(run).rc; } &) wait; \
+	  failed=""; for run in $(HANDOFF_STA_RUNS); do \
+	    own=$(HANDOFF_WORK)/sta_own_$$run; grep -E '^sdc_sta ' $$own.log; \
+	    if [ "$$(cat $$own.rc)" != 0 ] || grep -E 'Warning.*not found' $$own.log; then \
+	      tail -3 $$own.log; rm -f $$own.txt; failed="$$failed $$run"; fi; \
+	  done; \
+	  [ -z "$$failed" ] || { echo "hand-off SDC in the open timer, the block's own constraints failed:$$failed"; exit 1; }
+
+# Standalone SDCs against them
+$(HANDOFF_STA_RESULTS) &: $(HANDOFF_STA_OWN) $(HANDOFF_SDCS)
+	@echo "hand-off SDC in the open timer: the standalone SDCs"
+	@cd $(HANDOFF_WORK) && rm -f $(HANDOFF_STA_RUNS:%=sdc_sta_%.*)
+	@$(foreach run,$(HANDOFF_STA_RUNS),{ STA_SDC=$(HANDOFF_DIR)/$(run).sdc STA_FIGURES=$(HANDOFF_WORK)/sta_$(run).txt \
+	  REFERENCE_FIGURES=$(HANDOFF_WORK)/sta_own_$(run).txt $(call handoff_sta,$(run)) \
+	  > $(HANDOFF_WORK)/sdc_sta_$(run).log 2>&1; echo $$? > $(HANDOFF_WORK)/sdc_sta_$(run).rc; } &) wait; \
+	  failed=""; for run in $(HANDOFF_STA_RUNS); do \
+	    result=$(HANDOFF_WORK)/sdc_sta_$$run; grep -E '^(sdc_sta|FAIL) ' $$result.log > $$result.txt.new; cat $$result.txt.new; \
+	    if [ "$$(cat $$result.rc)" = 0 ] && ! grep -E 'Warning.*not found' $$result.log; then \
+	      mv $$result.txt.new $$result.txt; \
+	    else \
+	      grep -q 'largest gap' $$result.txt.new || tail -3 $$result.log; \
+	      rm -f $$result.txt.new; failed="$$failed $$run"; \
+	    fi; \
+	  done; \
+	  [ -z "$$failed" ] || { echo "hand-off SDC in the open timer failed:$$failed"; exit 1; }
+
+# The func SDC of the slow corner with a line from tests/cases/handoff appended
+handoff-sdc-sta-bad: $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_WORK)/sta_own_func_slow.txt
+	@for case in unmatched_port optimistic_input; do \
+	  cat $(HANDOFF_DIR)/func_slow.sdc tests/cases/handoff/$$case.sdc > $(HANDOFF_WORK)/sta_bad_$$case.sdc; \
+	  { STA_SDC=$(HANDOFF_WORK)/sta_bad_$$case.sdc STA_FIGURES=$(HANDOFF_WORK)/sta_bad_$$case.txt \
+	    REFERENCE_FIGURES=$(HANDOFF_WORK)/sta_own_func_slow.txt $(call handoff_sta,func_slow) \
+	    > $(HANDOFF_WORK)/sdc_sta_bad_$$case.log 2>&1; echo $$? > $(HANDOFF_WORK)/sdc_sta_bad_$$case.rc; } & \
+	done; wait; \
+	for case in unmatched_port optimistic_input; do \
+	  log=$(HANDOFF_WORK)/sdc_sta_bad_$$case.log; \
+	  if [ "$$(cat $(HANDOFF_WORK)/sdc_sta_bad_$$case.rc)" = 0 ]; then \
+	    echo "handoff-sdc-sta-bad: $$case passed"; exit 1; fi; \
+	  if ! grep -qE '^FAIL|matches nothing' $$log; then \
+	    echo "handoff-sdc-sta-bad: $$case failed without a finding, see $$log"; exit 1; fi; \
+	  grep -E '^FAIL|matches nothing' $$log | head -2; \
+	done
+	@echo "handoff-sdc-sta-bad: both bad SDCs fail in the open timer, as they must"
 
 # Copies
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
