@@ -158,8 +158,89 @@ with the block's own constraints. A plain number can't carry the common clock
 path credit that the block's budgets get, so the SDC may show up to 40 ps less,
 the 10% derate spread over about 400 ps of insertion delay. On the signed-off
 builds the release's SDC is up to 28.6 ps pessimistic and the derivative's
-23.8 ps, both on ``scan_out`` ports. The
-LEF is compared with the DEF, the GDS and the power feed points: outline, pin
+23.8 ps, both on ``scan_out`` ports.
+
+Each SDC is also timed in OpenSTA, which the die and the sign-off use, against
+the block's own constraints in that timer and with the same limits. The two
+timers read a budget with a reference register differently. OpenSTA counts an
+output budget from the register's late clock arrival in setup checks and its
+early arrival in hold checks, with no common clock path credit, where the
+router's timer takes the early arrival for setup and the late one for hold and
+gives the credit back. The block's own constraints therefore give outputs up to
+41 ps more slack in OpenSTA at SS and 24 ps at FF, and the SDC, which holds the
+router's arrivals, reads that much lower there. Inputs are timed alike in both,
+but ``at_mean_arrival`` picks a different register in each timer, because their
+arrivals at one pin differ by about 0.1 ps. The picked registers differ by up
+to 3.4 ps in early or late arrival, which moves an input's slack either way,
+and by up to 1.7 ps to the optimistic side on these builds.
+
+Run handoff-4 gave the following in OpenSTA on the views in ``build/handoff``
+and ``build/dunnock_pwl4/handoff``, as the largest gap of any port's setup or
+hold slack. Both levels are outside the limits at three of the four modes and
+corners, so ``make handoff`` stops on this check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 16 16 32
+
+   * - Level
+     - Mode
+     - Corner
+     - Optimistic (ps)
+     - Pessimistic (ps)
+     - Most pessimistic port
+   * - ``dunnock_pwl``
+     - func
+     - SS
+     - 0.038
+     - 39.943
+     - ``east_data[14]`` setup
+   * - ``dunnock_pwl``
+     - func
+     - FF
+     - 0.879
+     - 22.815
+     - ``east_data[94]`` setup
+   * - ``dunnock_pwl``
+     - shift
+     - SS
+     - 0.039
+     - 40.158
+     - ``east_valid`` hold
+   * - ``dunnock_pwl``
+     - shift
+     - FF
+     - 0.296
+     - 22.232
+     - ``east_valid`` hold
+   * - ``dunnock_pwl4``
+     - func
+     - SS
+     - 1.302
+     - 40.350
+     - ``scan_out[5]`` setup
+   * - ``dunnock_pwl4``
+     - func
+     - FF
+     - 0.005
+     - 22.158
+     - ``east_data[76]`` hold
+   * - ``dunnock_pwl4``
+     - shift
+     - SS
+     - 1.669
+     - 40.717
+     - ``scan_out[7]`` hold
+   * - ``dunnock_pwl4``
+     - shift
+     - FF
+     - 1.403
+     - 23.662
+     - ``scan_out[2]`` hold
+
+The optimistic figures are on input ports and the pessimistic ones on outputs.
+
+The LEF is compared with the DEF, the GDS and the power feed points: outline, pin
 names, directions, layers, edges and shapes, and the supply straps. The GDS
 carries a ``VDD`` or ``VSS`` pin shape (M9 pin layer, 90/251) with a label
 (90/2) on every M9 strap, and the check holds each one to a LEF supply pin, so
