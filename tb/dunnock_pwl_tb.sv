@@ -268,6 +268,7 @@ module dunnock_pwl_tb;
   int core_reset_edge = -1;
   int core_release_edge = -1;
   int axi_release_edge = -1;
+  bit core_powered_up = 1'b0;
   bit core_reset_settled;
   bit axi_reset_settled;
   assign core_reset_settled = !rst_n && core_reset_edges >= 6;
@@ -279,6 +280,8 @@ module dunnock_pwl_tb;
     edge_count = edge_count + 1;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     axi_reset_edges = aresetn ? 0 : axi_reset_edges + 1;
+    if (rst_n)
+      core_powered_up = 1'b1;
 
     if (!finished) begin
       check_west();
@@ -316,6 +319,11 @@ module dunnock_pwl_tb;
     int want_strobe;
     int got_edge;
     int latency;
+
+    // The east registers hold no defined value until the power-up reset has taken them, so the
+    // port is judged only once that reset has ended.
+    if (!core_powered_up)
+      return;
 
     // The east port closes after edge b + 2 of a core reset and stays closed past edge a + 2. A
     // beat that leaves up to edge b + 2 is checked like any other.
