@@ -80,6 +80,7 @@ views_stream() {
   step handoff-sdc-bad make handoff-sdc-bad
   step handoff-lef-bad make handoff-lef-bad
   step handoff-gds-bad make handoff-gds-bad
+  step handoff-top-bad make handoff-top-bad
 }
 
 # Four-lane derivative: its function checks after the known faults, and its flow beside that of
