@@ -167,15 +167,15 @@ output budget from the register's late clock arrival in setup checks and its
 early arrival in hold checks, with no common clock path credit, where the
 router's timer takes the early arrival for setup and the late one for hold and
 gives the credit back. The block's own constraints therefore give outputs up to
-41 ps more slack in OpenSTA at SS and 24 ps at FF, and the SDC, which holds the
+43 ps more slack in OpenSTA at SS and 24 ps at FF, and the SDC, which holds the
 router's arrivals, reads that much lower there. Inputs are timed alike in both,
 but ``at_mean_arrival`` picks a different register in each timer, because their
 arrivals at one pin differ by about 0.1 ps. The picked registers differ by up
 to 3.4 ps in early or late arrival, which moves an input's slack either way,
-and by up to 1.7 ps to the optimistic side on these builds.
+and by up to 0.9 ps to the optimistic side on these builds.
 
-Run handoff-4 gave the following in OpenSTA on the views in ``build/handoff``
-and ``build/dunnock_pwl4/handoff``, as the largest gap of any port's setup or
+Run handoff-4 gave the following in OpenSTA on the views of the signed-off
+layouts, as the largest gap of any port's setup or
 hold slack. Both levels are outside the limits at three of the four modes and
 corners. The comparison is therefore a target of its own, ``make handoff-sdc-sta``,
 which fails on both levels and is not part of ``make handoff`` or CI until the SDCs
@@ -219,27 +219,27 @@ with 2 ps of extra input margin in OpenSTA.
    * - ``dunnock_pwl4``
      - func
      - SS
-     - 1.302
-     - 40.350
-     - ``scan_out[5]`` setup
+     - 0.186
+     - 41.897
+     - ``scan_out[1]`` setup
    * - ``dunnock_pwl4``
      - func
      - FF
-     - 0.005
-     - 22.158
-     - ``east_data[76]`` hold
+     - 0.011
+     - 23.397
+     - ``scan_out[13]`` hold
    * - ``dunnock_pwl4``
      - shift
      - SS
-     - 1.669
-     - 40.717
-     - ``scan_out[7]`` hold
+     - 0.719
+     - 43.381
+     - ``scan_out[15]`` hold
    * - ``dunnock_pwl4``
      - shift
      - FF
-     - 1.403
-     - 23.662
-     - ``scan_out[2]`` hold
+     - 0.706
+     - 24.469
+     - ``scan_out[7]`` hold
 
 The optimistic figures are on input ports and the pessimistic ones on outputs.
 

@@ -85,7 +85,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # The die and the sign-off time the block in OpenSTA, so each standalone SDC is also read
 # there and held to the same limits against the block's own constraints in that timer.
 # It is a target of its own and not part of handoff-check, because the SDCs still miss these
-# limits in the open timer (run handoff-4): up to 1.7 ps optimistic on inputs and 40.7 ps
+# limits in the open timer (run handoff-4): up to 0.9 ps optimistic on inputs and 43.4 ps
 # pessimistic on outputs.
 # OpenSTA can't unset an input delay that has a reference pin, so the block's constraints
 # and the standalone SDC take a session each. The four modes and corners run side by side.
