@@ -21,8 +21,8 @@ FLOW_SETTINGS := flow/settings.tcl
 # an input's content changes, not when a file is only touched.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "LANES=$(LANES)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo "LANES=$(LANES)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Stage run: the log stays in PNR_DIR, and its tail is shown on failure.
