@@ -13,8 +13,8 @@ list. This checkout builds two levels of it side by side, from the same RTL unit
 
 | Level | Lanes | Table macros | Die (um) | Build | State |
 |---|---|---|---|---|---|
-| `dunnock_pwl` | 3 | 24 | 264.978 x 177.390 | `make ...`, in `build/` | release 1.0 (commit 6180c52); signed off again with the current scripts, runs signoff-6 and signoff-8 |
-| `dunnock_pwl4` | 4 | 32 | 305.802 x 203.850 | `make LEVEL=dunnock_pwl4 ...`, in `build/dunnock_pwl4/` | four-lane derivative, signed off, runs signoff-5 and signoff-7 |
+| `dunnock_pwl` | 3 | 24 | 264.978 x 177.390 | `make ...`, in `build/` | release 1.0 (commit 6180c52); signed off again with the current scripts and tests, run signoff-12 |
+| `dunnock_pwl4` | 4 | 32 | 305.802 x 203.850 | `make LEVEL=dunnock_pwl4 ...`, in `build/dunnock_pwl4/` | four-lane derivative, signed off, run signoff-11 |
 
 The derivative gives a tile the four subsystems of the die's description and the 32 macros of the
 block requirements. Its top, `rtl/dunnock_pwl4.sv`, is generated from the release top by
@@ -31,10 +31,11 @@ LEVEL=dunnock_pwl4 pnr-pictures`, flow/picture.tcl, from the layout of run signo
 
 Figures come from the whole sign-off runs on one clean checkout of commit 4122287 with an empty
 build folder (`make LEVEL=... signoff SIGNOFF_FLAGS=--record`: signoff-6 for `dunnock_pwl`,
-signoff-5 for `dunnock_pwl4`) and from the project's own checks on the same layouts. A second
-clean checkout, of commit bd2983a, where the build scripts end, gave the same layouts and figures
-(signoff-8 and signoff-7, [runs/signoff-7.rst](runs/signoff-7.rst)). Figures that rest on the
-abstract, typical-only SRAM model are estimates.
+signoff-5 for `dunnock_pwl4`) and from the project's own checks on the same layouts. Clean
+checkouts of commit bd2983a (signoff-8 and signoff-7) and of commit c2f3252, which adds the
+east_reset run (signoff-12 and signoff-11, [runs/signoff-11.rst](runs/signoff-11.rst)), gave the
+same layouts and figures. Figures that rest on the abstract, typical-only SRAM model are
+estimates.
 
 | Target (block requirements) | `dunnock_pwl` (signoff-6) | `dunnock_pwl4` (signoff-5) | Source |
 |---|---|---|---|
@@ -59,8 +60,9 @@ abstract, typical-only SRAM model are estimates.
 
 ## Status
 
-Both levels are signed off on commit bd2983a (runs signoff-7 and signoff-8) and, with the same
-layouts and figures, on commit 4122287: one clean checkout with an empty build folder gave
+Both levels are signed off on commit c2f3252 (runs signoff-11 and signoff-12,
+[runs/signoff-11.rst](runs/signoff-11.rst)) and, with the same layouts and figures, on commits
+bd2983a (signoff-7 and signoff-8) and 4122287: one clean checkout with an empty build folder gave
 SIGNOFF PASS for `dunnock_pwl` (run signoff-6, [runs/signoff-6.rst](runs/signoff-6.rst)) and for
 `dunnock_pwl4` (run signoff-5, [runs/signoff-5.rst](runs/signoff-5.rst)) at SS, TT and FF in `func`
 and `shift`, with the lock check comparing the locked limits, and the project's own checks passed on
@@ -68,7 +70,10 @@ the same layouts: floorplan and scan targets, routing against the pending list, 
 all 17 chains, the four-state reset simulation, the cell list and SLVT share, the clock and
 scan-enable reports, the worst paths by class, the power per corner and the hand-off views with their
 checks (run handoff-2). Both runs recorded their figures to runs/signoff.csv. `signoff/pending` is
-empty. The commits after bd2983a hold only records and documents.
+empty. Commit c2f3252 adds the east_reset run, in which core resets cut the east burst at every
+beat ([runs/bench-5.rst](runs/bench-5.rst)); the commits after it change only hand-off checks, CI
+and records. The hand-off views have since been routed at a top level from the abstract alone,
+678 of 678 pins reached at both levels ([runs/handoff-3.rst](runs/handoff-3.rst)).
 
 Release 1.0 is the three-lane block of commit 6180c52 (run signoff-4, [doc/release.rst](doc/release.rst)).
 Since then the GDS of both levels carries `VDD` and `VSS` pin shapes with labels on the M9 straps,
@@ -92,32 +97,37 @@ Open points, none of which fails a check:
   the lanes catch a patch written from each (`make bench-faults`), but the sign-off bench can't
   compile them.
 - In the east order lanes 1 to 3 leave 1 to 3 cycles after lane 0, and the latency figures count
-  from each lane's place, as the interface specifies (design review D1). A core reset inside the
-  four-beat burst is not a run of its own.
-- The hand-off SDC is checked in the router's timer; in the open timer the block's own constraints
-  give outputs about 30 ps more slack, so the SDC is that much more pessimistic there. Pin access
-  by a top-level router was not tried.
+  from each lane's place, as the interface specifies (design review D1).
+- Listed miss: `make handoff-sdc-sta`, which compares the standalone SDCs with the block's own
+  constraints in the open timer, fails at both levels (run handoff-4). Inputs read up to 0.9 ps
+  optimistic there, because the two timers pick different reference registers near the mean
+  arrival, and outputs up to 43.4 ps pessimistic, beyond the 40 ps limit, because the open timer
+  gives a reference-pin budget no common clock path credit. `make handoff` and CI leave the
+  comparison out; the integration notes ask the die for 2 ps of extra input margin meanwhile.
+- The reference model accepts west beats from the release edge of a core reset, where the
+  interface opens the port three edges later. No run drives the port in those edges.
 - Margins are thin: setup +25.7 and +25.9 ps at SS, hold +8.3 and +7.4 ps at FF.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs four groups of steps side by side.
 The first holds the reference model and vectors, the function checks of the sign-off command
-(lock, design, bench, coverage, mutants) and the top-level testbench in both simulators. The
-second holds the testbench against 17 known faults (`make bench-faults`) and the unit benches. The
-third runs synthesis with the cell-list check and the equivalence proof, the full-size layout
-through detailed routing and GDS, the floorplan, routing and feed-point checks, the early sign-off
-run on the placed design, the equivalence proof and cell check of the routed netlist, the clock,
-scan-enable and worst-path reports, the hand-off views with their checks, and the scan-shift and
-reset simulations. The fourth carries the four-lane derivative `dunnock_pwl4` through synthesis,
-the equivalence proofs, layout through detailed routing, its floorplan, feed-point and routing
-checks, its early sign-off run and its scan-shift and reset simulations, while its function checks
-and testbench follow the second group. Each check that the project writes also runs on a bad input,
-on which it must fail. It ends with a `N passed, N failed` line. On a fresh clone of commit bd2983a, `.ci/run` with
-an empty HOME passed all 54 steps of both levels in 1,886 s (31 minutes, just over the half-hour
-aim), while the derivative's whole sign-off shared the machine. The longest steps were the
-derivative's layout (1,017 s), the release's layout (904 s) and the two levels' function checks
-(863 s and 796 s).
+(lock, design, bench, coverage, mutants), the top-level testbench in both simulators and the unit
+benches. The second holds the testbench against 18 known faults (`make bench-faults`). The third
+runs synthesis with the cell-list check and the equivalence proof, and the full-size layout
+through detailed routing and GDS. After the layout two streams share the routed release: the
+floorplan, routing and feed-point checks, the early sign-off run on the placed design, the
+equivalence proof and cell check of the routed netlist and the scan-shift and reset simulations
+in one, the clock, scan-enable and worst-path reports and the hand-off views with their checks,
+the top-level routing trial among them, in the other. The fourth carries the four-lane derivative
+`dunnock_pwl4` through synthesis, the equivalence proofs, layout through detailed routing, its
+floorplan, feed-point and routing checks, its early sign-off run and its scan-shift and reset
+simulations, while its function checks and testbench follow the second group. Each check that
+the project writes also runs on a bad input, on which it must fail. It ends with a `N passed, N
+failed` line. On a fresh clone of commit bd2983a, `.ci/run` with an empty HOME passed all 54
+steps of both levels in 1,886 s (run ci-2). A trial on commit 8934f34 (ci-3) failed its floorplan
+step, because the two streams of the routed release raced on a stage stamp, which commit f819d27
+mends; the trial of that commit (ci-4) had not ended when this was written.
 
 `make signoff` rebuilds everything from the sources to GDS and runs the whole sign-off command
 (`SIGNOFF_FLAGS=--record` records its figures), then the project's own checks on the final layout.
@@ -126,7 +136,9 @@ one after the other.
 `make handoff` writes the views for the die's top-level owner into `build/handoff/` (the
 derivative's into `build/dunnock_pwl4/handoff/`) and checks them: GDS with its supply pins,
 abstract LEF, a Liberty timing model and a SPEF for each corner, the netlist, stand-alone SDC for
-each mode and corner, and the cell-list script (doc/integration.rst, Views). The derivative's GDS
+each mode and corner, and the cell-list script (doc/integration.rst, Views), and routes every
+signal pin from a top level that sees only the abstract. `make handoff-sdc-sta` times the
+standalone SDCs in the open timer as well and fails at present (run handoff-4). The derivative's GDS
 top cell, LEF macro and Liberty cell are named `dunnock_pwl4`, so the die can hold both blocks'
 views in one library.
 
