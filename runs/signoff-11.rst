@@ -25,11 +25,11 @@ build folders, side by side, with ``make LEVEL=... signoff SIGNOFF_FLAGS=--recor
    * - signoff-11
      - ``dunnock_pwl4``
      - c2f3252
-     - SIGNOFF PASS, 28 passed, with the lock compared, about 125 minutes
+     - SIGNOFF PASS, 28 passed, with the lock compared, 130 minutes to the verdict
    * - signoff-12
      - ``dunnock_pwl``
      - c2f3252
-     - SIGNOFF PASS, 28 passed, with the die-area goal, 105 minutes
+     - SIGNOFF PASS, 28 passed, with the die-area goal, 92 minutes to the verdict
 
 signoff-9 and signoff-10 failed because the testbench judged the east port before the power-up
 reset had reached it, where gate simulation with random initial values raised ``east_valid``
