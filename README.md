@@ -127,7 +127,9 @@ the project writes also runs on a bad input, on which it must fail. It ends with
 failed` line. On a fresh clone of commit bd2983a, `.ci/run` with an empty HOME passed all 54
 steps of both levels in 1,886 s (run ci-2). A trial on commit 8934f34 (ci-3) failed its floorplan
 step, because the two streams of the routed release raced on a stage stamp, which commit f819d27
-mends; the trial of that commit (ci-4) had not ended when this was written.
+mends. On a fresh clone of commit f819d27, `.ci/run` with an empty HOME passed all 55 steps of
+both levels in 1,738 s (29 minutes, run ci-4), the last of them while the derivative's whole
+sign-off ended beside it.
 
 `make signoff` rebuilds everything from the sources to GDS and runs the whole sign-off command
 (`SIGNOFF_FLAGS=--record` records its figures), then the project's own checks on the final layout.
