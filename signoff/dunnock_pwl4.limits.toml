@@ -88,3 +88,8 @@ max = 1150
 [[goal]]
 figure = "bench_step_cycles"
 max = 1150
+
+# outline of the derivative: 305.80 x 203.85 um, 1.5:1, from 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 62338
