@@ -11,6 +11,7 @@ STEP_CYCLES = 1150
 RESULT_WRITE_CYCLE = 1140
 SEND_START_CYCLE = 1149
 EARLY_TAP_DELAY = 2
+WEST_OPEN_DELAY = 3
 RESET_CYCLES_MIN = 8
 
 FLAG_ERROR = 1
@@ -469,8 +470,8 @@ class Block:
         operations = sorted(axi_operations, key=lambda item: item[0])
         operation_index = 0
         ready = ready_changes.get(start, True)
-        reset_until = None
         ports_close = None
+        west_opens = None
 
         for edge in range(start, stimulus.end + 1):
             if edge in ready_changes:
@@ -480,17 +481,18 @@ class Block:
                 operation_index += 1
 
             # A core reset closes the ports at edge b + 2, and the east port runs on until then.
-            # West beats and strobes from edge b on leave nothing behind once the reset has cleared
-            # the banks and the lanes, so they are dropped here.
+            # West beats and strobes at b to b + 2 are taken but leave nothing behind once the reset
+            # has cleared the banks and the lanes, and the west port stays closed until it opens at
+            # a + 3, so all of them up to a + 2 are dropped here.
             if edge in resets:
                 if resets[edge] < RESET_CYCLES_MIN:
                     raise Ambiguous("core reset at edge %d is shorter than %d cycles" % (edge, RESET_CYCLES_MIN))
-                reset_until = edge + resets[edge]
                 ports_close = edge + EARLY_TAP_DELAY
+                west_opens = edge + resets[edge] + WEST_OPEN_DELAY
             closing = False
-            if reset_until is not None:
-                if edge >= reset_until:
-                    reset_until = None
+            if west_opens is not None:
+                if edge >= west_opens:
+                    west_opens = None
                 elif edge > ports_close:
                     continue
                 else:

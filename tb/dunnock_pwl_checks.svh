@@ -188,9 +188,11 @@ endmodule
 // position after it, so the following position must be the successor of the head. The pair is loaded
 // at a solve's start and then moves together, which keeps the relation through the end of the stream
 // and through a step clear. We check it in every cycle once a solve has loaded it, idle streams
-// included, because a stale following position would only show at a later use.
+// included, because a stale following position would only show at a later use. A clear in the
+// same cycle wins over the load, as when a core reset stops a step just as its first solve starts.
 module pwl_solver_checker (
   input logic       clk,
+  input logic       clear,
   input logic       solve_started,
   input logic [5:0] multiply_at,
   input logic [5:0] multiply_following,
@@ -222,7 +224,7 @@ module pwl_solver_checker (
           pwl_checks::fail(where, $sformatf("column %0d stream at %o is followed by %o", j, column_at[j],
                                             column_following[j]));
     end
-    if (solve_started)
+    if (solve_started && !clear)
       loaded <= 1'b1;
   end
 
@@ -251,6 +253,7 @@ bind pwl_recip pwl_recip_checker u_recip_checker (
 
 bind pwl_lu_solver pwl_solver_checker u_solver_checker (
   .clk                (clk),
+  .clear              (clear),
   .solve_started      (solve_started),
   .multiply_at        (multiply_at),
   .multiply_following (multiply_following),

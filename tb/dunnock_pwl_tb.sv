@@ -269,6 +269,7 @@ module dunnock_pwl_tb;
   int core_release_edge = -1;
   int axi_release_edge = -1;
   bit core_powered_up = 1'b0;
+  int power_up_edge = -1;
   bit core_reset_settled;
   bit axi_reset_settled;
   assign core_reset_settled = !rst_n && core_reset_edges >= 6;
@@ -280,6 +281,8 @@ module dunnock_pwl_tb;
     edge_count = edge_count + 1;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     axi_reset_edges = aresetn ? 0 : axi_reset_edges + 1;
+    if (rst_n && !core_powered_up)
+      power_up_edge = edge_count;
     if (rst_n)
       core_powered_up = 1'b1;
 
@@ -300,17 +303,52 @@ module dunnock_pwl_tb;
     end
   end
 
-  task automatic check_west();
-    if (west_valid && west_ready !== 1'b1 && rst_n)
-      fail("west beat not accepted at its edge");
-    if (west_strobe && rst_n && west_ready !== 1'b1)
-      fail("strobe sent while west_ready is low");
+  // The west port is open at edges b to b + 2 of a core reset, closed from b + 3 to a + 2 and open
+  // again from a + 3. The power-up reset is judged from its edge a, the first clk rise with rst_n
+  // high. A beat or strobe offered while the port is closed is refused, which is no fault.
+  function automatic bit in_core_reset();
+    return origin >= 0 && core_reset_edge >= 0 && relative_edge() >= core_reset_edge
+           && relative_edge() <= core_release_edge + 3;
+  endfunction
 
-    // the port opens after edge a + 2 of a core reset, a being the release edge
-    if (origin >= 0 && core_release_edge >= 0 && relative_edge() == core_release_edge + 2 && west_ready !== 1'b0)
-      fail("west_ready high before the core reset has ended");
-    if (origin >= 0 && core_release_edge >= 0 && relative_edge() == core_release_edge + 3 && west_ready !== 1'b1)
-      fail("west_ready still low at the first edge after the core reset");
+  function automatic string west_place();
+    if (in_core_reset() && relative_edge() < core_release_edge)
+      return $sformatf("at edge b + %0d of the core reset", relative_edge() - core_reset_edge);
+    if (in_core_reset())
+      return $sformatf("at edge a + %0d of the core reset", relative_edge() - core_release_edge);
+    if (edge_count <= power_up_edge + 3)
+      return $sformatf("at edge a + %0d of the power-up reset", edge_count - power_up_edge);
+    return "outside a core reset";
+  endfunction
+
+  task automatic check_west();
+    bit in_reset;
+    bit open;
+    int at;
+    if (!core_powered_up)
+      return;
+
+    at = relative_edge();
+    in_reset = in_core_reset();
+    open = edge_count >= power_up_edge + 3;
+    if (in_reset)
+      open = at <= core_reset_edge + 2 || at >= core_release_edge + 3;
+
+    // west_ready against the interface
+    if (west_ready !== open) begin
+      if (open && in_reset && at == core_release_edge + 3)
+        fail("west_ready still low at the first edge after the core reset");
+      else if (open)
+        fail($sformatf("west_ready low %s, where the port is open", west_place()));
+      else if (in_reset && at >= core_release_edge)
+        fail($sformatf("west_ready high before the core reset has ended, %s", west_place()));
+      else
+        fail($sformatf("west_ready high %s, where the port is closed", west_place()));
+    end
+    if (open && west_ready !== 1'b1 && west_valid)
+      fail($sformatf("west beat refused %s", west_place()));
+    if (open && west_ready !== 1'b1 && west_strobe)
+      fail($sformatf("strobe refused %s", west_place()));
   endtask
 
   task automatic check_east();
