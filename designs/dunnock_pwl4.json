@@ -75,7 +75,8 @@
       "+test=axi_errors",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=east_reset"
+      "+test=east_reset",
+      "+test=west_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,8 @@ from that review. A second review of the completed plan found S1 to S4. The
 specification and the interface document carry the fixes below. The plan of the
 four-lane derivative ``dunnock_pwl4`` (specification, Four-lane derivative) was
 reviewed in the same way, from the block requirements and that section alone,
-and D1 to D8 are its findings.
+and D1 to D8 are its findings. V1 was found later, when the reference model was
+checked edge by edge against the interface document.
 
 The last column names the tests and runs that cover each finding. The
 testbench runs are those of the top-level testbench (``make bench``, one run
@@ -274,3 +275,23 @@ each), and the unit testbenches are in ``tests/unit``.
      - Both count the step cycles after the last check up to the write,
        840 to 1139, so 300 and 296 at the 8-cycle bound.
      - Lane testbench figure ``lane_finish_cycle_max`` (839).
+   * - V1
+     - West port after a core reset. The interface releases the early tap at
+       edge a + 2 and takes the first west beat or strobe at a + 3, but the
+       reference model took them from edge a. A strobe at a to a + 2 would
+       have started step 0 there in the model, and a beat would have made its
+       lane fresh, while the block refuses both. No run drove the port on
+       those edges, so the testbench could not see the difference.
+     - medium
+     - None to the design, whose port follows the interface. The model drops
+       west beats and strobes up to a + 2 and takes them from a + 3. The
+       testbench checks ``west_ready`` on every edge of a core reset (high at
+       b to b + 2, low from b + 3 to a + 2, high from a + 3) and treats a
+       beat or strobe refused while the port is closed as no fault.
+     - Run ``west_reset`` at both levels offers a west beat and a strobe on
+       every edge from b to a + 4 of a core reset, 13 resets with the core
+       idle and 13 in mid-step. Step 0 after each reset must start at a + 3,
+       or at a + 4 when that is the first strobe, and leave 1,150 cycles
+       later. For offers from a on, the following step shows the offered
+       lane fresh only if its beat was taken. ``make bench-faults`` sees the
+       run fail when the west port opens an edge early.

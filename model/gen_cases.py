@@ -1387,6 +1387,69 @@ def case_east_reset():
     return builder.finish(strobes[-1] + STEP + 300)
 
 
+def case_west_reset():
+    builder = Builder("west_reset", "a west beat and a strobe offered on each edge from b to a + 4 of a core reset, "
+                      "with the core idle and in mid-step", 22, bases=[[0] * PORTS for _ in range(LANES)])
+    builder.load_tables()
+
+    # Every window starts at segment 0, so the steps just after a reset, which start there, solve
+    # from inside their tables. The resets are as short as allowed, so that edges b to a + 4 are
+    # 13 offers.
+    length = pm.RESET_CYCLES_MIN
+    offers = range(length + pm.WEST_OPEN_DELAY + 2)
+
+    # core idle: each reset comes once the steps after the one before have left
+    edge = FIRST_STROBE
+    for offer in offers:
+        last = west_offer(builder, edge, length, offer)
+        edge = last + STEP + 60
+
+    # mid-traffic: each reset falls in the solves of a step fed on every lane, later in each step
+    for step, offer in enumerate(offers):
+        strobe = fed_step(builder, edge, step)
+        last = west_offer(builder, strobe + 40 + 61 * offer, length, offer)
+        edge = last + STEP
+    return builder.finish(edge + 300)
+
+
+def west_offer(builder, reset, length, offer):
+    """A core reset at edge b = reset, with a west beat and a strobe at b + offer and the steps that
+    follow it. Returns the strobe of the last step started.
+
+    Up to a + 2 the beat and the strobe are lost, and step 0 starts at a + 3 with every lane stale.
+    From a + 3 on they are taken, step 0 starts at the offered edge, and the beat belongs to step 1.
+    For offers from a on, step 1 feeds every lane but the offered one, so that lane is fresh in step 1
+    only if its beat was taken, whether or not a strobe was taken with it."""
+    builder.core_reset(reset, length)
+    release = reset + length
+    offered = reset + offer
+    lane = offer % LANES
+    first = max(offered, release + pm.WEST_OPEN_DELAY)
+    if offered < first:
+        voltages = builder.choose(lane, 1, 2)
+        builder.case.stimulus.west.append((offered, pm.pack_west(lane, 1, voltages)))
+        builder.case.stimulus.strobes.append(offered)
+    builder.strobe(first, start_load=True)
+    quiet_reads(builder, first + 300, [pm.REGISTER_STEP_COUNT, pm.REGISTER_OVERRUN_COUNT, pm.REGISTER_STALE_COUNT],
+                spacing=20, deadline=600)
+    if offered >= first:
+        builder.beat(offered, lane, 1, builder.choose(lane, 1, 3))
+    if offered < release:
+        return first
+    return fed_step(builder, first + STEP, 0, skip=lane)
+
+
+def fed_step(builder, strobe, step, skip=None):
+    """A step with a beat for every lane but skip, voltages chosen for a mix of solve counts."""
+    for lane in range(LANES):
+        if lane == skip:
+            continue
+        config = rotate(step, lane)
+        builder.beat(strobe - 900 + 7 * lane, lane, config, builder.choose(lane, config, min(mixed(step, lane), 5)))
+    builder.strobe(strobe)
+    return strobe
+
+
 def case_axi_reset():
     builder = Builder("axi_reset", "AXI reset alone with a table write waiting behind lane reads", 20)
     builder.load_tables()
@@ -1503,7 +1566,7 @@ def lane_traffic(case, beats):
 
 CASES = [case_workload, case_backpressure, case_east_stall, case_overrun_stale, case_segment_limits,
          case_error_steps, case_start_segments, case_axi_errors, case_core_reset, case_axi_reset,
-         case_east_reset]
+         case_east_reset, case_west_reset]
 
 if __name__ == "__main__":
     main(sys.argv)

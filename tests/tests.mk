@@ -8,7 +8,7 @@ BENCH_FILES := tb/dunnock_pwl_tb.sv
 BENCH_INCLUDES := tb/dunnock_pwl_checks.svh
 BENCH_MODELS := sim/models/fakeram_256x64.v sim/models/ICGx1_ASAP7_75t_R.v
 BENCH_TESTS := workload backpressure east_stall overrun_stale segment_limits error_steps start_segments \
-  axi_errors core_reset axi_reset east_reset
+  axi_errors core_reset axi_reset east_reset west_reset
 BENCH_PERIOD_NS := 0.869565
 VERIF_DIR := $(BUILD)/verif
 
