@@ -136,7 +136,7 @@ finishing step writes from the same database.
    * - ``func_slow.sdc``, ``func_fast.sdc``, ``shift_slow.sdc``, ``shift_fast.sdc``
      - constraints of each mode at each corner that stand alone. Every port
        delay is a number against its clock that holds the clock arrival which
-       the budget counts from at that corner.
+       the budget counts from at that corner, as OpenSTA applies it.
      - ``scripts/handoff_sdc.tcl``
    * - ``cell_list.tcl``, ``approved.txt``
      - builds the approved cell list and dont-use list from the installed
@@ -152,96 +152,119 @@ the release (0.91 ps at SS, 0.51 ps at FF) and far below the 24 to 30 ps that a
 missing derate gives. It may be up to 10 ps below it, because a constraint
 table interpolated between slews whose worst endpoints differ reads high: the
 hold figure of ``east_ready`` on ``dunnock_pwl4`` is 6.4 ps pessimistic at SS.
-Each SDC is read into a clean timing session on the routed block, where no
-object may be unmatched, and no port may show more than 0.05 ps more slack than
-with the block's own constraints. A plain number can't carry the common clock
-path credit that the block's budgets get, so the SDC may show up to 40 ps less,
-the 10% derate spread over about 400 ps of insertion delay. On the signed-off
-builds the release's SDC is up to 28.6 ps pessimistic and the derivative's
-23.8 ps, both on ``scan_out`` ports.
 
-Each SDC is also timed in OpenSTA, which the die and the sign-off use, against
-the block's own constraints in that timer and with the same limits. The two
-timers read a budget with a reference register differently. OpenSTA counts an
-output budget from the register's late clock arrival in setup checks and its
-early arrival in hold checks, with no common clock path credit, where the
-router's timer takes the early arrival for setup and the late one for hold and
-gives the credit back. The block's own constraints therefore give outputs up to
-43 ps more slack in OpenSTA at SS and 24 ps at FF, and the SDC, which holds the
-router's arrivals, reads that much lower there. Inputs are timed alike in both,
-but ``at_mean_arrival`` picks a different register in each timer, because their
-arrivals at one pin differ by about 0.1 ps. The picked registers differ by up
-to 3.4 ps in early or late arrival, which moves an input's slack either way,
-and by up to 0.9 ps to the optimistic side on these builds.
+Each SDC is written in OpenSTA, which the die and the sign-off time the block in,
+on the hand-off netlist and the SPEF of its corner. The block's own constraints give
+every port budget against the clock pin of the register nearest the mean clock
+arrival (``at_mean_arrival``). OpenSTA counts such a budget from that pin's late
+arrival in setup checks and from its early arrival in hold checks, on inputs and
+outputs alike, and gives it no common clock path credit. The writer keeps the
+register that the block's constraints picked in that session and puts the same
+arrival into each number, and a comment in the SDC names the register and its
+arrivals. At SS, for example, the release's ``clk`` budgets count from
+``g_lane[1].u_lane.u_ctrl.result[196]$_DFF_P_/CLK``, which the clock reaches between
+286.563 ps and 338.928 ps. The 390 ps east output budget then becomes
+``set_output_delay -clock clk -max 51.072`` and its 0 ps hold budget ``-min -286.563``.
+The sign-off holds the port budgets in OpenSTA's reading, so that is the reading the
+SDCs keep.
 
-Run handoff-4 gave the following in OpenSTA on the views of the signed-off
-layouts, as the largest gap of any port's setup or
-hold slack. Both levels are outside the limits at three of the four modes and
-corners. The comparison is therefore a target of its own, ``make handoff-sdc-sta``,
-which fails on both levels and is not part of ``make handoff`` or CI until the SDCs
-are written to hold in both timers. Until then the die should read the SDCs
-with 2 ps of extra input margin in OpenSTA.
+The SDC is then timed in OpenSTA on the same views against the block's own
+constraints, where no object may be unmatched and no port's setup or hold slack may
+differ by more than 0.05 ps either way. On the current layouts of both levels every
+port agrees within 0.001 ps in both modes and at both corners (run handoff-5), so a
+die that times the block in OpenSTA needs no margin for the SDCs. Writing the four
+SDCs takes two to four minutes a level and the comparison about two more, with the
+modes and corners side by side in one thread each.
+
+The router's timer reads a budget with a reference register in its own way. It
+counts an output budget from the early arrival for setup and from the late one for
+hold, and gives back the credit for the clock path that the launching register shares
+with the reference register. It also picks another reference register, because its
+arrivals at a pin differ from OpenSTA's by about 0.1 ps and the registers next to the
+mean differ by a few picoseconds. Read there, the SDC gives an output more slack than
+the block's own constraints by the early-to-late spread of the reference register's
+clock path below the branch it shares with the launching register, give or take the
+difference between the two timers' reference arrivals. An input moves either way by
+that difference alone. The check in
+the router's timer holds every port to these two causes within 0.05 ps: an input's gap
+must equal the difference of the reference arrivals, and an output's must lie between
+its figures for full credit and for none. The largest gaps on the current layouts are
+as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 10 16 16 32
+   :widths: 16 10 10 16 16 16 16
 
    * - Level
      - Mode
      - Corner
-     - Optimistic (ps)
-     - Pessimistic (ps)
-     - Most pessimistic port
+     - Inputs, optimistic (ps)
+     - Inputs, pessimistic (ps)
+     - Outputs, optimistic (ps)
+     - Outputs, pessimistic (ps)
    * - ``dunnock_pwl``
      - func
      - SS
+     - 0.898
      - 0.038
-     - 39.943
-     - ``east_data[14]`` setup
+     - 39.942
+     - 0.000
    * - ``dunnock_pwl``
      - func
      - FF
+     - 0.004
      - 0.879
-     - 22.815
-     - ``east_data[94]`` setup
+     - 22.814
+     - 0.000
    * - ``dunnock_pwl``
      - shift
      - SS
-     - 0.039
+     - 3.429
+     - 0.038
      - 40.158
-     - ``east_valid`` hold
+     - 0.000
    * - ``dunnock_pwl``
      - shift
      - FF
-     - 0.296
+     - 1.134
+     - 0.297
      - 22.232
-     - ``east_valid`` hold
+     - 0.000
    * - ``dunnock_pwl4``
      - func
      - SS
-     - 0.186
-     - 41.897
-     - ``scan_out[1]`` setup
+     - 0.931
+     - 0.187
+     - 41.896
+     - 0.000
    * - ``dunnock_pwl4``
      - func
      - FF
+     - 0.410
      - 0.011
-     - 23.397
-     - ``scan_out[13]`` hold
+     - 23.396
+     - 0.410
    * - ``dunnock_pwl4``
      - shift
      - SS
+     - 3.396
      - 0.719
-     - 43.381
-     - ``scan_out[15]`` hold
+     - 43.380
+     - 0.000
    * - ``dunnock_pwl4``
      - shift
      - FF
-     - 0.706
+     - 2.161
+     - 0.707
      - 24.469
-     - ``scan_out[7]`` hold
+     - 2.161
 
-The optimistic figures are on input ports and the pessimistic ones on outputs.
+A die that times the block in the router's timer, or in any timer that gives a budget
+with a reference pin common clock path credit, therefore reads these SDCs as more
+optimistic than the block's own budgets there. It should add 44 ps of margin to the
+block's outputs and 4 ps to its inputs at SS, and 25 ps and 3 ps at FF. For a new
+layout the check prints the widest gap that its reference arrivals allow, which bounds
+the output figure (55.4 ps at SS and 30.7 ps at FF on the current layouts).
 
 The LEF is compared with the DEF, the GDS and the power feed points: outline, pin
 names, directions, layers, edges and shapes, and the supply straps. The GDS

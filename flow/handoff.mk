@@ -13,8 +13,11 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds cell_list.tcl approved.txt)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib \
   $(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_STA_OWN := $(HANDOFF_RUNS:%=$(HANDOFF_WORK)/sta_own_%.txt)
+HANDOFF_STA_RESULTS := $(HANDOFF_RUNS:%=$(HANDOFF_WORK)/sdc_sta_%.txt)
 HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(corner).txt) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_check_$(mode)_$(corner).txt)) \
+  $(HANDOFF_RUNS:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_STA_RESULTS) \
   $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/top/check.txt
 
 .PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-sdc-sta handoff-sdc-sta-bad handoff-lef-bad handoff-gds-bad handoff-top-bad
@@ -60,68 +63,40 @@ $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_WORK)/flat_fast.txt &: $(HANDOFF_SESSIO
 	$(call handoff_session,fast)
 
 # Standalone constraints, one file for each mode and corner
-# Each port delay becomes a number that holds the clock arrival its budget counts from.
-# The same session writes the block's own port slack, which the check compares against.
-handoff_sdc_session = HANDOFF_MODE=$(1) MODE_SDC=constraints/$(1).sdc VIEW_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
-  PNR_THREADS=$(HANDOFF_THREADS) $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit
-
-define handoff_sdc_rules
-$(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_WORK)/sdc_$(1)_$(2).txt &: constraints/$(1).sdc scripts/handoff_sdc.tcl \
-  $(PNR_DIR)/5_final.odb $(HANDOFF_WORK)/routed.spef $(FLOW_SETTINGS) | $(HANDOFF_DIR)/$(TOP)_fast.lib
-	@$(call handoff_sdc_session,$(1),$(2)) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
-	@grep '^handoff_sdc ' $(HANDOFF_WORK)/sdc_$(1)_$(2).log
-
-$(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_WORK)/sdc_$(1)_$(2).txt \
-  scripts/handoff_sdc_check.tcl
-	@$(call handoff_sdc_session,$(1),$(2)) scripts/handoff_sdc_check.tcl > $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log 2>&1; \
-	  status=$$$$?; grep -E '^(sdc|FAIL) ' $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log > $$@.new; cat $$@.new; \
-	  if grep -E 'WARNING STA-[0-9]+\].*not found' $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log; then status=1; fi; \
-	  if [ $$$$status -ne 0 ]; then tail -5 $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log; rm -f $$@.new; exit 1; fi; mv $$@.new $$@
-endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
-
-# Stand-alone constraints in the open timer
-# The die and the sign-off time the block in OpenSTA, so each standalone SDC is also read
-# there and held to the same limits against the block's own constraints in that timer.
-# It is a target of its own and not part of handoff-check, because the SDCs still miss these
-# limits in the open timer (run handoff-4): up to 0.9 ps optimistic on inputs and 43.4 ps
-# pessimistic on outputs.
-# OpenSTA can't unset an input delay that has a reference pin, so the block's constraints
-# and the standalone SDC take a session each. The four modes and corners run side by side.
+# The die and the sign-off time the block in OpenSTA, so each SDC is written in that timer
+# from the hand-off netlist and parasitics. Every port delay becomes a number that holds the
+# clock arrival which OpenSTA applies to the block's own budget, and the same session writes
+# the block's own port slack, which both checks compare against. The four modes and corners
+# run side by side, one thread each, once both model sessions have ended.
 STA ?= sta
-HANDOFF_STA_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_STA_RESULTS := $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sdc_sta_%.txt)
-HANDOFF_STA_OWN := $(HANDOFF_STA_RUNS:%=$(HANDOFF_WORK)/sta_own_%.txt)
-
 handoff_sta = HANDOFF_MODE=$(firstword $(subst _, ,$(1))) VIEW_CORNER=$(lastword $(subst _, ,$(1))) \
-  HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=1 \
-  $(STA) -no_splash -exit scripts/handoff_sdc_sta.tcl
+  HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=1 $(STA) -no_splash -exit
 
+$(HANDOFF_SDCS) $(HANDOFF_STA_OWN) &: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef) \
+  $(HANDOFF_MODES:%=constraints/%.sdc) scripts/handoff_sdc.tcl $(FLOW_SETTINGS) | $(HANDOFF_DIR)/$(TOP)_fast.lib
+	@mkdir -p $(HANDOFF_WORK); echo "hand-off views: standalone SDCs"
+	@rm -f $(HANDOFF_SDCS) $(HANDOFF_STA_OWN) $(HANDOFF_RUNS:%=$(HANDOFF_WORK)/sdc_%.*)
+	@$(foreach run,$(HANDOFF_RUNS),{ $(call handoff_sta,$(run)) scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc_$(run).log 2>&1; echo $$? > $(HANDOFF_WORK)/sdc_$(run).rc; } &) wait; \
+	  failed=""; for run in $(HANDOFF_RUNS); do \
+	    log=$(HANDOFF_WORK)/sdc_$$run.log; grep -E '^handoff_sdc ' $$log; \
+	    if [ "$$(cat $(HANDOFF_WORK)/sdc_$$run.rc)" != 0 ] || grep -E 'Warning.*not found' $$log; then \
+	      tail -3 $$log; failed="$$failed $$run"; fi; \
+	  done; \
+	  [ -z "$$failed" ] || { rm -f $(HANDOFF_SDCS) $(HANDOFF_STA_OWN); echo "hand-off views: standalone SDCs failed:$$failed"; exit 1; }
+
+# Standalone SDCs in the open timer
+# Each SDC is timed on the same views against the block's own constraints, and no port may
+# read more than 0.05 ps away from them either way. OpenSTA can't unset an input delay that
+# has a reference pin, so each SDC is timed in a session of its own.
 handoff-sdc-sta: $(HANDOFF_STA_RESULTS)
 
-# Block's own constraints, one session for each mode and corner
-$(HANDOFF_STA_OWN) &: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef) \
-  $(HANDOFF_MODES:%=constraints/%.sdc) scripts/handoff_sdc_sta.tcl $(FLOW_SETTINGS)
-	@mkdir -p $(HANDOFF_WORK); echo "hand-off SDC in the open timer: the block's own constraints"
-	@cd $(HANDOFF_WORK) && rm -f $(HANDOFF_STA_RUNS:%=sta_own_%.*)
-	@$(foreach run,$(HANDOFF_STA_RUNS),{ STA_FIGURES=$(HANDOFF_WORK)/sta_own_$(run).txt $(call handoff_sta,$(run)) \
-	  > $(HANDOFF_WORK)/sta_own_$(run).log 2>&1; echo $$? > $(HANDOFF_WORK)/sta_own_$(run).rc; } &) wait; \
-	  failed=""; for run in $(HANDOFF_STA_RUNS); do \
-	    own=$(HANDOFF_WORK)/sta_own_$$run; grep -E '^sdc_sta ' $$own.log; \
-	    if [ "$$(cat $$own.rc)" != 0 ] || grep -E 'Warning.*not found' $$own.log; then \
-	      tail -3 $$own.log; rm -f $$own.txt; failed="$$failed $$run"; fi; \
-	  done; \
-	  [ -z "$$failed" ] || { echo "hand-off SDC in the open timer, the block's own constraints failed:$$failed"; exit 1; }
-
-# Standalone SDCs against them
-$(HANDOFF_STA_RESULTS) &: $(HANDOFF_STA_OWN) $(HANDOFF_SDCS)
-	@echo "hand-off SDC in the open timer: the standalone SDCs"
-	@cd $(HANDOFF_WORK) && rm -f $(HANDOFF_STA_RUNS:%=sdc_sta_%.*)
-	@$(foreach run,$(HANDOFF_STA_RUNS),{ STA_SDC=$(HANDOFF_DIR)/$(run).sdc STA_FIGURES=$(HANDOFF_WORK)/sta_$(run).txt \
-	  REFERENCE_FIGURES=$(HANDOFF_WORK)/sta_own_$(run).txt $(call handoff_sta,$(run)) \
+$(HANDOFF_STA_RESULTS) &: $(HANDOFF_SDCS) $(HANDOFF_STA_OWN) scripts/handoff_sdc_sta.tcl
+	@echo "hand-off SDC in the open timer"
+	@cd $(HANDOFF_WORK) && rm -f $(HANDOFF_RUNS:%=sdc_sta_%.*)
+	@$(foreach run,$(HANDOFF_RUNS),{ $(call handoff_sta,$(run)) scripts/handoff_sdc_sta.tcl \
 	  > $(HANDOFF_WORK)/sdc_sta_$(run).log 2>&1; echo $$? > $(HANDOFF_WORK)/sdc_sta_$(run).rc; } &) wait; \
-	  failed=""; for run in $(HANDOFF_STA_RUNS); do \
+	  failed=""; for run in $(HANDOFF_RUNS); do \
 	    result=$(HANDOFF_WORK)/sdc_sta_$$run; grep -E '^(sdc_sta|FAIL) ' $$result.log > $$result.txt.new; cat $$result.txt.new; \
 	    if [ "$$(cat $$result.rc)" = 0 ] && ! grep -E 'Warning.*not found' $$result.log; then \
 	      mv $$result.txt.new $$result.txt; \
@@ -137,7 +112,7 @@ handoff-sdc-sta-bad: $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_WORK)/sta_own_func_s
 	@for case in unmatched_port optimistic_input; do \
 	  cat $(HANDOFF_DIR)/func_slow.sdc tests/cases/handoff/$$case.sdc > $(HANDOFF_WORK)/sta_bad_$$case.sdc; \
 	  { STA_SDC=$(HANDOFF_WORK)/sta_bad_$$case.sdc STA_FIGURES=$(HANDOFF_WORK)/sta_bad_$$case.txt \
-	    REFERENCE_FIGURES=$(HANDOFF_WORK)/sta_own_func_slow.txt $(call handoff_sta,func_slow) \
+	    $(call handoff_sta,func_slow) scripts/handoff_sdc_sta.tcl \
 	    > $(HANDOFF_WORK)/sdc_sta_bad_$$case.log 2>&1; echo $$? > $(HANDOFF_WORK)/sdc_sta_bad_$$case.rc; } & \
 	done; wait; \
 	for case in unmatched_port optimistic_input; do \
@@ -149,6 +124,33 @@ handoff-sdc-sta-bad: $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_WORK)/sta_own_func_s
 	  grep -E '^FAIL|matches nothing' $$log | head -2; \
 	done
 	@echo "handoff-sdc-sta-bad: both bad SDCs fail in the open timer, as they must"
+
+# Standalone SDCs in the router's timer
+# That timer counts an output budget with a reference register from its early arrival for
+# -max and its late one for -min, and gives back the common clock path credit. Each SDC is
+# compared there with that timer's reading of the block's own constraints, and every gap
+# must lie within 0.05 ps of the range that the two timers' reference arrivals give.
+handoff_router_check = HANDOFF_MODE=$(1) VIEW_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS) \
+  $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc_check.tcl
+
+define handoff_sdc_rules
+$(HANDOFF_WORK)/router_own_$(1)_$(2).txt: constraints/$(1).sdc scripts/handoff_sdc_check.tcl \
+  $(PNR_DIR)/5_final.odb $(HANDOFF_WORK)/routed.spef $(FLOW_SETTINGS)
+	@mkdir -p $(HANDOFF_WORK); rm -f $$@
+	@CHECK_SDC=constraints/$(1).sdc CHECK_FIGURES=$$@.new $(call handoff_router_check,$(1),$(2)) \
+	  > $(HANDOFF_WORK)/router_own_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/router_own_$(1)_$(2).log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(HANDOFF_WORK)/router_own_$(1)_$(2).log; then exit 1; fi
+	@grep -E '^sdc ' $(HANDOFF_WORK)/router_own_$(1)_$(2).log; mv $$@.new $$@
+
+$(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_WORK)/router_own_$(1)_$(2).txt \
+  $(HANDOFF_WORK)/sta_own_$(1)_$(2).txt scripts/handoff_sdc_check.tcl
+	@REFERENCE_FIGURES=$(HANDOFF_WORK)/router_own_$(1)_$(2).txt $(call handoff_router_check,$(1),$(2)) \
+	  > $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^(sdc|FAIL) ' $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log > $$@.new; cat $$@.new; \
+	  if grep -E 'WARNING STA-[0-9]+\].*not found' $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log; then status=1; fi; \
+	  if [ $$$$status -ne 0 ]; then tail -5 $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log; rm -f $$@.new; exit 1; fi; mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
 
 # Copies
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
@@ -172,7 +174,7 @@ $(HANDOFF_DIR)/README: $(HANDOFF_VIEWS) flow/handoff.mk
 	  $(TOP)_slow.spef "parasitics of the routed layout for the slow corner, extracted from $(PNR_DIR)/final.def (flow/handoff_spef.tcl)" \
 	  $(TOP)_fast.spef "the same extraction for the fast corner, since the kit has one set of extraction rules" \
 	  $(TOP).v "final netlist with the scan chains stitched, without fillers, decaps and taps (flow/handoff.tcl)" \
-	  func_slow.sdc "functional mode at the slow corner, every port delay a number that holds the clock arrival (scripts/handoff_sdc.tcl)" \
+	  func_slow.sdc "functional mode at the slow corner, every port delay a number that holds the clock arrival as OpenSTA applies it (scripts/handoff_sdc.tcl)" \
 	  func_fast.sdc "functional mode at the fast corner, the same" \
 	  shift_slow.sdc "scan shift mode at 100 MHz, slow corner, the same" \
 	  shift_fast.sdc "scan shift mode at 100 MHz, fast corner, the same" \
@@ -217,11 +219,11 @@ handoff-check-bad: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP).lef $(HA
 	@echo "handoff-check-bad: the model without derates fails, as it must"
 
 # The func SDC of the slow corner with a line from tests/cases/handoff appended
-handoff-sdc-bad: $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_WORK)/sdc_func_slow.txt
+handoff-sdc-bad: $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_WORK)/router_own_func_slow.txt $(HANDOFF_WORK)/sta_own_func_slow.txt
 	@for case in unmatched_port optimistic_input; do \
 	  cat $(HANDOFF_DIR)/func_slow.sdc tests/cases/handoff/$$case.sdc > $(HANDOFF_WORK)/bad_$$case.sdc; \
-	  if STANDALONE_SDC=$(HANDOFF_WORK)/bad_$$case.sdc $(call handoff_sdc_session,func,slow) scripts/handoff_sdc_check.tcl \
-	    > $(HANDOFF_WORK)/sdc_bad_$$case.log 2>&1; then \
+	  if CHECK_SDC=$(HANDOFF_WORK)/bad_$$case.sdc REFERENCE_FIGURES=$(HANDOFF_WORK)/router_own_func_slow.txt \
+	    $(call handoff_router_check,func,slow) > $(HANDOFF_WORK)/sdc_bad_$$case.log 2>&1; then \
 	    echo "handoff-sdc-bad: $$case passed"; exit 1; fi; \
 	  if ! grep -qE '^FAIL|matches nothing' $(HANDOFF_WORK)/sdc_bad_$$case.log; then \
 	    echo "handoff-sdc-bad: $$case failed without a finding, see $(HANDOFF_WORK)/sdc_bad_$$case.log"; exit 1; fi; \

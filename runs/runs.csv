@@ -33,3 +33,4 @@ signoff-12,2026-12-23,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl
 signoff-11,2026-12-23,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4 on a clean checkout of c2f3252, 130 min to the verdict beside signoff-12: SIGNOFF PASS, 28 passed with lock; same figures as signoff-5; mutants 30 of 30 and 18 of 20; project checks pass"
 ci-3,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of 8934f34: the floorplan step failed, two makes raced on the power grid's stage stamp; stopped and run again on f819d27"
 ci-4,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of f819d27 with an empty HOME: 55 of 55 steps passed on both levels in 1,738 s"
+handoff-5,2026-12-23,hand-off views,3 and 4,,,,,,,,"standalone SDCs written in OpenSTA: every port within 0.001 ps of the block's constraints there at both levels, now in make handoff and in CI's hand-off step (CI not run); the router's timer reads outputs up to 43.4 ps optimistic, inside the range its credit gives"

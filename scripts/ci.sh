@@ -78,9 +78,15 @@ views_stream() {
   step handoff        make handoff
   step handoff-model-bad make handoff-check-bad
   step handoff-sdc-bad make handoff-sdc-bad
+
+  # The bad SDCs in the open timer take two minutes, so they run beside the bad LEF, GDS
+  # and abstract, whose views the hand-off step has written by then.
+  step handoff-sdc-sta-bad make handoff-sdc-sta-bad &
+  local sta_bad_pid=$!
   step handoff-lef-bad make handoff-lef-bad
   step handoff-gds-bad make handoff-gds-bad
   step handoff-top-bad make handoff-top-bad
+  wait "$sta_bad_pid"
 }
 
 # Four-lane derivative: its function checks after the known faults, and its flow beside that of

@@ -1,4 +1,7 @@
-# Standalone constraints of one mode and corner, from the block's own SDC on the routed block
+# Standalone constraints of one mode and corner, from the block's own SDC on the hand-off views
+
+# The settings call the router's set_thread_count, which the open timer keeps in its namespace.
+interp alias {} set_thread_count {} sta::set_thread_count
 source flow/settings.tcl
 
 set mode [setting HANDOFF_MODE func]
@@ -6,67 +9,66 @@ set corner [setting VIEW_CORNER slow]
 set out_dir [setting HANDOFF_DIR build/handoff]
 set mode_sdc [setting MODE_SDC constraints/$mode.sdc]
 set standalone_sdc [setting STANDALONE_SDC $out_dir/${mode}_$corner.sdc]
-set reference_file [setting REFERENCE_FIGURES $out_dir/work/sdc_${mode}_$corner.txt]
+set reference_file [setting REFERENCE_FIGURES $out_dir/work/sta_own_${mode}_$corner.txt]
 set helper /opt/signoff/sdc.tcl
 
-# Routed block at one corner
+# Views at one corner
 set library_corner [dict get {slow SS fast FF} $corner]
 foreach file [corner_libs $library_corner] {
   read_liberty $file
 }
-read_db $pnr_dir/5_final.odb
-read_spef $out_dir/work/routed.spef
+read_verilog $out_dir/$design.v
+link_design $design
+read_spef $out_dir/${design}_$corner.spef
+
+# Block's own constraints, with no query left unmatched
+# Each port delay is also wrapped to keep the register that its budget counts from, as
+# at_mean_arrival picked it for the SDC.
 set ::clock_tree_built 1
+set references [dict create]
+set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+foreach getter $getters {
+  rename $getter handoff_$getter
+  proc $getter args [format {
+    set found [eval [linsert $args 0 handoff_%1$s]]
+    if {[llength $found] == 0} {
+      error "handoff_sdc: %1$s $args matches nothing"
+    }
+    return $found
+  } $getter]
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command handoff_$command
+  proc $command args [format {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at >= 0} {
+      set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+      set pin [lindex $args [expr {$at + 1}]]
+      if {[dict exists $::references $clock]
+          && [get_full_name [dict get $::references $clock]] ne [get_full_name $pin]} {
+        error "handoff_sdc: the budgets of $clock count from more than one register"
+      }
+      dict set ::references $clock $pin
+    }
+    eval [linsert $args 0 handoff_%1$s]
+  } $command]
+}
 read_sdc $mode_sdc
-
-# Reference port slack
-proc port_slack {port side} {
-  set slack [get_property [get_ports $port] slack_$side]
-  if {![string is double -strict $slack] || abs($slack) > 1e20} {
-    return none
-  }
-  return [format %.3f $slack]
+foreach command [concat $getters set_input_delay set_output_delay] {
+  rename $command {}
+  rename handoff_$command $command
 }
-
-proc slack_difference {first second} {
-  if {$first eq "none" || $second eq "none"} {
-    return [expr {$first eq $second ? 0.0 : "none"}]
-  }
-  return [expr {$first - $second}]
-}
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set ports {}
-foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
-  if {$port ni $clock_ports} {
-    lappend ports $port
-  }
-}
-set reference [dict create]
-set channel [open $reference_file w]
-puts $channel "# port direction setup_ps hold_ps of $mode_sdc, $mode mode, $corner corner"
-foreach port $ports {
-  dict set reference $port [list [port_slack $port max] [port_slack $port min]]
-  puts $channel "$port [get_property [get_ports $port] direction] [dict get $reference $port]"
-}
-close $channel
 
 # Clock arrival behind the budgets
-# The budgets count from the arrival at the register nearest the mean. An input delay
-# starts at its late arrival for -max and its early one for -min, and an output delay
-# is taken off the early arrival for -max and the late one for -min.
+# OpenSTA counts every budget with a reference pin from that pin's late arrival in
+# setup checks and its early arrival in hold checks, inputs and outputs alike, and
+# gives it no common clock path credit. The plain numbers take the same arrivals.
 set arrivals [dict create]
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-  set words [at_mean_arrival $clock]
-  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-    error "handoff_sdc: $clock has no clock tree to measure"
+  if {![dict exists $references $clock]} {
+    error "handoff_sdc: no budget counts from a register of $clock"
   }
-  set pin [lindex $words 3]
+  set pin [dict get $references $clock]
   with_output_to_variable report [list report_arrival -digits 6 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
     error "handoff_sdc: no rising arrival of $clock at [get_full_name $pin]"
@@ -176,84 +178,65 @@ proc plain_delay {command arguments} {
     error "handoff_sdc: no standalone form of $command $arguments"
   }
   lassign [dict get $arrivals $clock] pin early late
+  set arrival [expr {$side eq "-max" ? $late : $early}]
   if {$command eq "set_input_delay"} {
-    set arrival [expr {$side eq "-max" ? $late : $early}]
     set number [expr {$delay + $arrival}]
   } else {
-    set arrival [expr {$side eq "-max" ? $early : $late}]
     set number [expr {$delay - $arrival}]
   }
-  return [list $kept $delay $number $arrival $side $clock]
-}
-
-proc delay_command {kept number} {
   set at [lsearch -exact $kept @delay]
-  return [lreplace $kept $at $at [format %.3f $number]]
+  return [list [lreplace $kept $at $at [format %.3f $number]] $delay $arrival $side $clock]
 }
 
-# Ports of a delay command, as the session resolves its object query
-proc command_ports {kept} {
-  set query [lindex $kept end]
-  return [lmap port [uplevel #0 [list subst $query]] {get_full_name $port}]
-}
-
-# Plain delays in the session
-# An output budget counted from a register's clock pin shares the tree with the
-# launching register, so the timer removes the common clock pessimism from it. A plain
-# number has no such credit. Each command therefore takes the smallest credit of its
-# ports, which leaves no port more optimistic than the block's own constraints.
 set plain [dict create]
+set port_clocks [dict create]
 set index 0
 foreach entry $commands {
   lassign $entry line command arguments
   if {$command in {set_input_delay set_output_delay}} {
     set result [plain_delay $command $arguments]
     if {$result ne {}} {
-      lassign $result kept delay number
-      uplevel #0 [command_text $command [delay_command $kept $number]]
       dict set plain $index $result
+      set query [lindex $result 0 end]
+      foreach port [uplevel #0 [list subst $query]] {
+        dict set port_clocks [get_full_name $port] [lindex $result 4]
+      }
     }
   }
   incr index
 }
 
-dict for {index result} $plain {
-  lassign $result kept delay number arrival side clock
-  set credit ""
-  set slack_index [expr {$side eq "-max" ? 0 : 1}]
-  foreach port [command_ports $kept] {
-    set wanted [lindex [dict get $reference $port] $slack_index]
-    set difference [slack_difference $wanted [port_slack $port [string range $side 1 end]]]
-    if {$difference eq "none"} {
-      error "handoff_sdc: $port is timed by one form of line [lindex $commands $index 0] and not by the other"
-    }
-    if {$wanted eq "none"} continue
-    if {$credit eq "" || $difference < $credit} {
-      set credit $difference
-    }
+# Reference port slack, with the clock of each port's budget
+proc port_slack {port side} {
+  set slack [get_property $port slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return none
   }
-  if {$credit eq ""} {
-    set credit 0.0
-  }
-  set final [expr {$side eq "-max" ? $number - $credit : $number + $credit}]
-  dict set plain $index [list $kept $delay $final $arrival $side $clock $credit]
+  return [format %.3f $slack]
 }
 
-# Final delays, and their slack against the reference
-dict for {index result} $plain {
-  lassign $result kept delay final
-  uplevel #0 [command_text [lindex $commands $index 1] [delay_command $kept $final]]
-}
-set largest_gap 0.0
-foreach port $ports {
-  foreach side {max min} slack_index {0 1} {
-    set gap [slack_difference [lindex [dict get $reference $port] $slack_index] [port_slack $port $side]]
-    if {$gap eq "none"} {
-      error "handoff_sdc: $port is timed by one form of the constraints and not by the other"
-    }
-    set largest_gap [expr {max($largest_gap, abs($gap))}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
+set lines [list "# port direction setup_ps hold_ps clock of $mode_sdc in the open timer, $mode mode, $corner corner"]
+dict for {clock values} $arrivals {
+  lassign $values pin early late
+  lappend lines [format "# reference %s %s early %.3f late %.3f" $clock $pin $early $late]
+}
+set timed 0
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+  if {$port in $clock_ports} continue
+  set object [get_ports $port]
+  set clock [expr {[dict exists $port_clocks $port] ? [dict get $port_clocks $port] : "none"}]
+  lappend lines "$port [get_property $object direction] [port_slack $object max] [port_slack $object min] $clock"
+  incr timed
+}
+set channel [open $reference_file w]
+puts $channel [join $lines \n]
+close $channel
 
 # Comments of the mode SDC
 # A command takes the comment block above it, over lines that recorded nothing, such as
@@ -304,9 +287,10 @@ foreach entry $commands {
     lappend lines "" \
       "# Port delays" \
       "# Each budget counts from the clock arrival, at this corner, at the register nearest" \
-      "# the mean arrival. That arrival is added to an input budget (late for -max, early" \
-      "# for -min) and taken off an output budget (early for -max, late for -min). An" \
-      "# output delay also gives back the smallest common clock path credit of its ports." \
+      "# the mean arrival, as OpenSTA reads a budget given against that register's clock" \
+      "# pin: the late arrival for every -max delay and the early one for every -min delay," \
+      "# with no common clock path credit. The arrival is added to an input budget and" \
+      "# taken off an output budget." \
       "#   clock  register clock pin, early and late arrival (ps)"
     dict for {clock values} $arrivals {
       lassign $values pin early late
@@ -319,11 +303,10 @@ foreach entry $commands {
     lappend lines "" {*}$comment
   }
   if {[dict exists $plain $index]} {
-    lassign [dict get $plain $index] kept delay final arrival side clock credit
-    set late [expr {($command eq "set_input_delay") == ($side eq "-max")}]
-    lappend lines [format "# %s ps budget, %s arrival %.3f ps, credit %.3f ps" $delay \
-      [expr {$late ? "late" : "early"}] $arrival $credit]
-    lappend lines [command_text $command [delay_command $kept $final]]
+    lassign [dict get $plain $index] kept delay arrival side
+    lappend lines [format "# %s ps budget, %s arrival %.3f ps" $delay \
+      [expr {$side eq "-max" ? "late" : "early"}] $arrival]
+    lappend lines [command_text $command $kept]
   } else {
     lappend lines [command_text $command $arguments]
   }
@@ -335,6 +318,6 @@ if {!$propagated} {
 set channel [open $standalone_sdc w]
 puts $channel [join $lines \n]
 close $channel
-puts [format "handoff_sdc %s %s: %d commands, %d port delays, largest slack gap to the block's constraints %.3f ps; %s" \
-  $mode $corner [llength $commands] [dict size $plain] $largest_gap \
-  [join [lmap {clock values} $arrivals {format {%s early %.3f late %.3f ps} $clock [lindex $values 1] [lindex $values 2]}] {, }]]
+puts [format "handoff_sdc %s %s: %d commands, %d port delays, %d ports timed; %s" \
+  $mode $corner [llength $commands] [dict size $plain] $timed \
+  [join [lmap {clock values} $arrivals {format {%s %s early %.3f late %.3f ps} $clock [lindex $values 0] [lindex $values 1] [lindex $values 2]}] {, }]]

@@ -1,4 +1,4 @@
-# Port slack of one mode and corner in the open timer, from the hand-off views
+# Standalone SDC of one mode and corner, read back in the open timer on the hand-off views
 
 # The settings call the router's set_thread_count, which the open timer keeps in its namespace.
 interp alias {} set_thread_count {} sta::set_thread_count
@@ -7,11 +7,13 @@ source flow/settings.tcl
 set mode [setting HANDOFF_MODE func]
 set corner [setting VIEW_CORNER slow]
 set out_dir [setting HANDOFF_DIR build/handoff]
-set constraints [setting STA_SDC constraints/$mode.sdc]
-set figures_file [setting STA_FIGURES $out_dir/work/sta_own_${mode}_$corner.txt]
-set reference_file [setting REFERENCE_FIGURES ""]
+set standalone_sdc [setting STA_SDC $out_dir/${mode}_$corner.sdc]
+set figures_file [setting STA_FIGURES $out_dir/work/sta_${mode}_$corner.txt]
+set reference_file [setting REFERENCE_FIGURES $out_dir/work/sta_own_${mode}_$corner.txt]
 set optimistic_limit [setting SDC_OPTIMISTIC_PS 0.05]
-set pessimistic_limit [setting SDC_PESSIMISTIC_PS 40]
+# The SDC holds the arrivals that this timer applies to the block's own budgets, so
+# a port may read lower only by the rounding of its numbers.
+set pessimistic_limit [setting SDC_PESSIMISTIC_PS 0.05]
 
 # Views at one corner
 set library_corner [dict get {slow SS fast FF} $corner]
@@ -23,7 +25,6 @@ link_design $design
 read_spef $out_dir/${design}_$corner.spef
 
 # Constraints, with no query left unmatched
-set ::clock_tree_built 1
 set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
 foreach getter $getters {
   rename $getter handoff_$getter
@@ -35,13 +36,13 @@ foreach getter $getters {
     return $found
   } $getter]
 }
-read_sdc $constraints
+read_sdc $standalone_sdc
 foreach getter $getters {
   rename $getter {}
   rename handoff_$getter $getter
 }
 if {[llength [all_clocks]] == 0} {
-  error "handoff_sdc_sta: $constraints defines no clock"
+  error "handoff_sdc_sta: $standalone_sdc defines no clock"
 }
 
 proc port_slack {port side} {
@@ -52,24 +53,6 @@ proc port_slack {port side} {
   return [format %.3f $slack]
 }
 
-# Reference registers of the block's own constraints
-set header [list "# port direction setup_ps hold_ps of $constraints in the open timer, $mode mode, $corner corner"]
-if {[info commands at_mean_arrival] ne ""} {
-  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-    set words [at_mean_arrival $clock]
-    if {[lindex $words 2] ne "-reference_pin"} {
-      error "handoff_sdc_sta: $clock has no reference register"
-    }
-    set pin [lindex $words 3]
-    with_output_to_variable report [list report_arrival -digits 3 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
-      error "handoff_sdc_sta: no rising arrival of $clock at [get_full_name $pin]"
-    }
-    lappend header "# reference $clock [get_full_name $pin] early $early late $late"
-    puts "sdc_sta $mode $corner: $clock reference [get_full_name $pin], early $early ps, late $late ps"
-  }
-}
-
 # Port slack
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -77,7 +60,7 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set lines $header
+set lines [list "# port direction setup_ps hold_ps of $standalone_sdc in the open timer, $mode mode, $corner corner"]
 set slacks [dict create]
 foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
   if {$port in $clock_ports} continue
@@ -88,10 +71,7 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
 set channel [open $figures_file w]
 puts $channel [join $lines \n]
 close $channel
-puts "sdc_sta $mode $corner: [dict size $slacks] ports timed with $constraints"
-if {$reference_file eq ""} {
-  exit 0
-}
+puts "sdc_sta $mode $corner: [dict size $slacks] ports timed with $standalone_sdc"
 
 # Against the block's own constraints
 # A positive gap is slack that the standalone SDC gives and the block's constraints do not.
