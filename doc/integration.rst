@@ -6,17 +6,17 @@ network-solution tiles. Each copy takes voltage beats from the network tile on
 its west edge and sends results to the next network tile across a channel on its
 east edge. The host reaches it over AXI4-Lite on the north edge. The block is
 closed flat on ASAP7 for 1.15 GHz at the slow corner (SS, 0.63 V, 100 C) and
-the fast corner (FF, 0.77 V, 0 C). Release 1.0 is the layout of the sign-off
-run signoff-4 (runs/signoff-4.rst), built from a clean checkout of the release
-commit that the README names, and the views below are written from that same
-routed database by ``make handoff``.
+the fast corner (FF, 0.77 V, 0 C). Release 1.1 holds two levels of it, built
+from one clean checkout of the release commit that the README names, and the
+views below are written from each level's signed-off database by ``make
+handoff`` (runs/signoff-13.rst).
 
-The same checkout also builds the four-lane derivative ``dunnock_pwl4``, whose
-figures are in the section Four-lane derivative at the end. Since release 1.0
-the GDS of both levels carries supply pins, and the hold ECO repairs only the
-ends that miss its margin. The release level was signed off again on the
-derivative's commit (run signoff-6) with the same setup slack, drop and power,
-90,844 standard cells and a hold margin of +8.3 ps at FF.
+A tile of four subsystems, as the die's description gives it, takes the
+four-lane derivative ``dunnock_pwl4``, whose figures are in the section
+Four-lane derivative at the end. The three-lane ``dunnock_pwl`` serves a tile of
+three and leaves the fourth subsystem to be placed elsewhere. Both levels have
+the same ports, budgets, clocks, resets and supply pins, each on an outline of
+its own.
 
 The release block has three solver lanes and 24 table macros. Its outline is frozen at
 264.978 x 177.390 um (47,004 um2) with the core 1.08 um inside it on every
@@ -441,7 +441,7 @@ held within 3% of the supply on each rail. The block uses the whole 3% of the
 block requirements as its own share. The drop in the bumps, the package and any
 die metal above the feed points adds to it, so the die's budget must be set with
 the block's 3% on top. Sign-off measured 1.73% (12.1 mV) on the worse rail
-(run signoff-4).
+(run signoff-14).
 
 The power below is that of the workload run (every lane solving every step,
 with traffic on both ports and AXI idle) on the routed layout. Sign-off measures
@@ -506,8 +506,8 @@ Four-lane derivative
 so a tile resolves the four subsystems of the die's description. Its GDS top
 cell, LEF macro and Liberty cells are named ``dunnock_pwl4``, and ``make
 LEVEL=dunnock_pwl4 handoff`` writes its views into ``build/dunnock_pwl4/handoff/``
-with the same checks as above (run handoff-2). The figures below come from run
-signoff-5 and the project's checks on the same layout. Everything not listed
+with the same checks as above (run handoff-6). The figures below come from run
+signoff-13 and the project's checks on the same layout. Everything not listed
 here (ports, port budgets, clocks and their phase, resets, scan ports, the
 supply pins on the M9 straps, the SRAM model) is as for the release level.
 
@@ -517,8 +517,8 @@ Outline and pins
 The outline is 305.802 x 203.850 um (62,337.7 um2), with the core 1.08 um
 inside it on every side (747 rows by 5,623 sites), derived in the
 specification (Four-lane derivative) from 62% starting utilization. ``make
-LEVEL=dunnock_pwl4 check-floorplan`` holds the die to it. The derivative's
-locked limits do not yet carry its die area as a goal.
+LEVEL=dunnock_pwl4 check-floorplan`` holds the die to it, and the
+derivative's locked limits carry its die area as a goal.
 
 .. list-table::
    :header-rows: 1

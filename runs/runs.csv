@@ -34,3 +34,6 @@ signoff-11,2026-12-23,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pw
 ci-3,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of 8934f34: the floorplan step failed, two makes raced on the power grid's stage stamp; stopped and run again on f819d27"
 ci-4,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of f819d27 with an empty HOME: 55 of 55 steps passed on both levels in 1,738 s"
 handoff-5,2026-12-23,hand-off views,3 and 4,,,,,,,,"standalone SDCs written in OpenSTA: every port within 0.001 ps of the block's constraints there at both levels, now in make handoff and in CI's hand-off step (CI not run); the router's timer reads outputs up to 43.4 ps optimistic, inside the range its credit gives"
+bench-6,2026-12-23,testbench,3 and 4,,,,,,,,"west_reset run: a west beat and a strobe on every edge from b to a + 4 of 26 core resets; model opens the west port at a + 3; make bench 12 of 12 at both levels; bench-faults 19 of 19 with early_west_open"
+signoff-13,2026-12-23,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"release 1.1, dunnock_pwl4 on a clean checkout of 2af26ad, 114 min to the verdict beside signoff-14: SIGNOFF PASS, 28 passed, lock compared, die-area goal met; same figures as signoff-11; project checks pass"
+signoff-14,2026-12-23,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"release 1.1, dunnock_pwl on a clean checkout of 2af26ad, 89 min to the verdict beside signoff-13: SIGNOFF PASS, 28 passed, lock compared, die-area goal met; same figures as signoff-12; project checks pass"
