@@ -1,12 +1,104 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 holds both levels of Dunnock-PWL, built from one clean checkout of commit
+2af26ad with an empty build folder and the locked limits of both levels, die-area goals
+included, in reach of the lock check. Each level was signed off with ``make signoff
+SIGNOFF_FLAGS=--record`` (``LEVEL=dunnock_pwl4`` for the derivative), then held to the release
+bars with ``signoff run signoff/NAME.toml --release`` on the same build, and its views were written
+and checked by ``make handoff``. The release bars ran for both levels side by side, and CI ran beside them.
+runs/signoff-13.rst gives the runs and their reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``dunnock_pwl``
+     - ``dunnock_pwl4``
+   * - Lanes and table macros
+     - 3 and 24
+     - 4 and 32, a tile of four subsystems
+   * - RTL
+     - units frozen at commit a95807b
+     - the same units, top generated from the release top with ``LANES`` = 4
+   * - Outline
+     - 264.978 x 177.390 um (47,004 um2)
+     - 305.802 x 203.850 um (62,337.7 um2)
+   * - Cells
+     - 75,054 synthesized, 90,844 final
+     - 101,201 synthesized, 126,055 final
+   * - Sign-off
+     - SIGNOFF PASS, 28 passed, lock and goals met (signoff-14, 89 minutes to the verdict)
+     - SIGNOFF PASS, 28 passed, lock and goals met, die area included (signoff-13, 114 minutes)
+   * - Release bars
+     - SIGNOFF PASS under ``--release``, 29 passed, lock and record included (release-2, 89 minutes)
+     - SIGNOFF PASS under ``--release``, 29 passed, lock and record included (release-3, 119 minutes)
+   * - Hand-off views
+     - written and checked by ``make handoff``, OpenSTA comparison included, 678 of 678 pins reached at the top (handoff-6, 409 s)
+     - written by ``make LEVEL=dunnock_pwl4 handoff`` on the same build (handoff-6); see runs/signoff-13.rst for its result
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- The four-lane derivative ``dunnock_pwl4`` (specification, Four-lane derivative; design review
+  D1 to D8), with its outline as a goal in its locked limits.
+- The GDS of both levels carries ``VDD`` and ``VSS`` pin shapes with labels on the M9 straps,
+  checked against the LEF.
+- The hold ECO repairs only the ends that miss its margin. The release level's hold margin at FF
+  went from +14.4 to +8.3 ps and its cells from 93,233 to 90,844, with setup, drop and power as
+  before.
+- The west port after a core reset: the reference model accepted west beats and strobes from
+  release edge a, where the interface opens the port at a + 3. The model now follows the
+  interface, and run west_reset offers a beat and a strobe on every edge from b to a + 4 of a core
+  reset at both levels (design review V1, runs/bench-6.rst).
+- The standalone SDCs take each port's reference arrival from the sign-off's timer
+  (runs/handoff-5.rst), and ``make handoff`` compares them there.
+- Further runs: east_reset (core resets inside the east burst), a top-level routing trial of the
+  abstract, and CI on both levels.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- **SRAM model.** The table macros are still the abstract, typical-only model. The macro paths'
+  timing, 197 of the release level's 221.5 mW and 263 of the derivative's 295.7 mW, the static
+  drop and the macros' place in the GDS are estimates, and both levels must be closed and signed
+  off again with a real memory's views.
+- **Surviving mutants.** Sign-off's draw leaves ``pwl_lu_solver.sv:366`` and ``:477`` at both
+  levels, and ``pwl_recip.sv:108`` and ``pwl_lu_solver.sv:90`` at the release level. Checkers
+  bound into the lanes catch a patch written from each (``make bench-faults``), but the sign-off
+  bench can't compile a bind into the design.
+- **East order.** Lanes 1 to 3 leave 1 to 3 cycles after lane 0, as the interface specifies
+  (design review D1), so each lane's latency counts from its own place in the burst.
+- **Power at SS and FF** uses the switching activity measured at TT, without glitch power.
+- **Margins** are thin: setup +25.7 and +25.9 ps at SS, hold +8.3 and +7.4 ps at FF
+  (runs/paths-1.rst gives the classes that set them).
+- **SDCs in the router's timer.** The standalone SDCs hold OpenSTA's reading of the port budgets.
+  A die that times the block in the router's timer reads them optimistic by that timer's common
+  clock path credit, up to 43.4 ps on outputs and 3.4 ps on inputs at SS, and must add that
+  margin (doc/integration.rst, Views).
+- **Bench time.** The four-lane bench takes 48.6 s of simulation on the RTL in signoff-13, above
+  the sign-off's guide of 40 s for all runs, which lengthens gate simulation and mutants.
+- **Reset coverage.** Run west_reset uses single 8-cycle core resets. Overlapping and longer
+  resets near the west port are not run.
+- **CI time.** On the release commit ``.ci/run`` passed 56 of 56 steps of both levels with an
+  empty HOME in 2,122 s (run ci-5), above the 30-minute aim. It ran beside both release-bar runs
+  and the derivative's project checks. On a quieter machine ci-4 took 1,738 s before the OpenSTA
+  comparison joined the hand-off step, and CI was not run again on an idle machine.
+
 Release 1.0
-===========
+-----------
+
 
 Release 1.0 of Dunnock-PWL is the block built from commit 6180c52 with ``make signoff`` in a clean
 checkout, with an empty build folder. It was signed off by run signoff-4 (runs/signoff-4.rst), and
 the hand-off views were written from the same build by ``make handoff``.
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +125,7 @@ What the release holds
      - specification, interface, integration notes, design review and the run records
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - **Three lanes.** The die's description gives a tile four subsystems. Four lanes gave 101,196 cells
   at the first synthesis, 19% over the block's 85,000 instances and near the largest design this

@@ -23,6 +23,22 @@ same build, then ``make LEVEL=... handoff``.
      - ``dunnock_pwl``
      - SIGNOFF PASS, 28 passed, the lock compared and 4 of 4 goals met. 89 minutes to the
        verdict, 109 minutes for the whole ``make signoff``
+   * - release-2
+     - ``dunnock_pwl``
+     - ``--release`` on the signoff-14 build: SIGNOFF PASS, 29 passed with lock, goals and record,
+       89 minutes
+   * - release-3
+     - ``dunnock_pwl4``
+     - ``--release`` on the signoff-13 build: SIGNOFF PASS, 29 passed with lock, goals and record,
+       119 minutes
+   * - handoff-6
+     - both
+     - ``make handoff`` on each build after its release bars; the release level passed every view
+       check in 409 s, the derivative's result is given below
+   * - ci-5
+     - both
+     - ``.ci/run`` on a fresh clone of 2af26ad with an empty HOME: 56 of 56 steps passed in
+       2,122 s, beside the two release-bar runs
 
 The last lines of the two sign-offs::
 
@@ -115,3 +131,33 @@ then passed, 24 of 24 items at each level.
 The four-lane bench now takes 48.6 s of simulation on the RTL, above the sign-off's guide of 40 s
 for all runs together. It is a guide for the time that gate simulation and mutants spend, not a
 check, and both passed.
+
+Release bars, hand-off and CI
+-----------------------------
+
+The two release-bar runs started when signoff-14 ended and ran side by side, the derivative's
+beside the last 17 minutes of signoff-13 and beside CI. Both passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dunnock_pwl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 6904 s
+    PASS  mutants      2 of 2 items passed, 7141 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dunnock_pwl4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` on the release build wrote every view and passed every check, the OpenSTA
+comparison of the standalone SDCs included::
+
+    sdc_sta func fast: 676 ports, largest gap 0.001 ps optimistic, 0.001 ps pessimistic (east_data[1] max)
+    sdc func slow: outputs, largest gap 39.942 ps optimistic (east_data[0] max), 0.000 ps pessimistic
+    sdc func slow: every port slack within 0.05 ps of the gap that the reference arrivals give
+    lef: the LEF matches the routed DEF and the GDS
+    top: 678 of 678 pins reached, global route overflow 0 (H 0, V 0), 0 router DRC violations, 0.9 s
+
+CI passed 56 of 56 steps in 2,122 s (35 minutes), above its 30-minute aim. The longest steps were
+the derivative's layout (1,280 s) and the release's (1,121 s), slowed by the two release-bar runs
+at four threads each on the same 15 cores. ci-4 had taken 1,738 s beside the end of one
+sign-off, before the hand-off step gained the OpenSTA comparison (483 s in this run). CI was not
+run again on an idle machine, so whether the release commit keeps the aim there is not known.
