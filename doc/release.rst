@@ -39,7 +39,7 @@ runs/signoff-13.rst gives the runs and their reports.
      - SIGNOFF PASS under ``--release``, 29 passed, lock and record included (release-3, 119 minutes)
    * - Hand-off views
      - written and checked by ``make handoff``, OpenSTA comparison included, 678 of 678 pins reached at the top (handoff-6, 409 s)
-     - written by ``make LEVEL=dunnock_pwl4 handoff`` on the same build (handoff-6); see runs/signoff-13.rst for its result
+     - written and checked by ``make LEVEL=dunnock_pwl4 handoff``, OpenSTA comparison included, 678 of 678 pins reached at the top (handoff-6, 495 s)
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~

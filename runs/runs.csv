@@ -39,5 +39,5 @@ signoff-13,2026-12-23,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"release 1.
 signoff-14,2026-12-23,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"release 1.1, dunnock_pwl on a clean checkout of 2af26ad, 89 min to the verdict beside signoff-13: SIGNOFF PASS, 28 passed, lock compared, die-area goal met; same figures as signoff-12; project checks pass"
 release-2,2026-12-23,release bars,3,90844,25.7,0.0,8.3,0,0,31602,"signoff run --release on the signoff-14 build, 89 min: SIGNOFF PASS, 29 passed, lock, goals and record included"
 release-3,2026-12-23,release bars,4,126055,25.9,0.0,7.4,0,0,42440,"signoff run --release on the signoff-13 build, 119 min beside release-2 and ci-5: SIGNOFF PASS, 29 passed, lock, goals and record included"
-handoff-6,2026-12-23,hand-off views,3 and 4,,,,,,,,"make handoff on the release 1.1 builds; dunnock_pwl passed every check in 409 s, OpenSTA SDC gaps 0.001 ps, 678 of 678 pins at the top"
+handoff-6,2026-12-23,hand-off views,3 and 4,,,,,,,,"make handoff on the release 1.1 builds: every check passed at both levels (409 s and 495 s), OpenSTA SDC gaps at most 0.001 ps, 678 of 678 pins at the top"
 ci-5,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of 2af26ad with an empty HOME: 56 of 56 steps passed in 2,122 s beside two release-bar runs, above the 30-minute aim"

@@ -33,8 +33,8 @@ same build, then ``make LEVEL=... handoff``.
        119 minutes
    * - handoff-6
      - both
-     - ``make handoff`` on each build after its release bars; the release level passed every view
-       check in 409 s, the derivative's result is given below
+     - ``make handoff`` on each build after its release bars: every view check passed, in 409 s
+       for the release level and 495 s for the derivative
    * - ci-5
      - both
      - ``.ci/run`` on a fresh clone of 2af26ad with an empty HOME: 56 of 56 steps passed in
@@ -147,14 +147,18 @@ beside the last 17 minutes of signoff-13 and beside CI. Both passed::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS dunnock_pwl4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make handoff`` on the release build wrote every view and passed every check, the OpenSTA
-comparison of the standalone SDCs included::
+``make handoff`` on each build wrote every view and passed every check, the OpenSTA comparison
+of the standalone SDCs included. At the release level::
 
     sdc_sta func fast: 676 ports, largest gap 0.001 ps optimistic, 0.001 ps pessimistic (east_data[1] max)
     sdc func slow: outputs, largest gap 39.942 ps optimistic (east_data[0] max), 0.000 ps pessimistic
     sdc func slow: every port slack within 0.05 ps of the gap that the reference arrivals give
     lef: the LEF matches the routed DEF and the GDS
     top: 678 of 678 pins reached, global route overflow 0 (H 0, V 0), 0 router DRC violations, 0.9 s
+
+At the derivative the models stayed within 2 ps above and 10 ps below the flat timing at both
+corners, every SDC gap in OpenSTA was 0.001 ps or less, the LEF matched the routed DEF and the
+GDS, and the top-level trial reached 678 of 678 pins with no overflow and no violation.
 
 CI passed 56 of 56 steps in 2,122 s (35 minutes), above its 30-minute aim. The longest steps were
 the derivative's layout (1,280 s) and the release's (1,121 s), slowed by the two release-bar runs

@@ -51,7 +51,7 @@ all runs, and runs/signoff.csv for the recorded figures.
 | Level | Release | Runs | State |
 |---|---|---|---|
 | `dunnock_pwl` | 1.1, commit 2af26ad | signoff-14, release-2, handoff-6 | signed off; release bars passed; views written and checked |
-| `dunnock_pwl4` | 1.1, commit 2af26ad | signoff-13, release-3, handoff-6 | signed off with its die-area goal; release bars passed; views: see runs/signoff-13.rst |
+| `dunnock_pwl4` | 1.1, commit 2af26ad | signoff-13, release-3, handoff-6 | signed off with its die-area goal; release bars passed; views written and checked |
 
 The RTL units are frozen at commit a95807b; the derivative adds only its generated top.
 doc/release.rst says what each release holds and what changed.
