@@ -60,7 +60,7 @@ Open points:
 
 - The SRAM model is abstract and typical only, so the macro paths, the power and the drop are
   estimates, and both levels must be signed off again with a real memory's views.
-- Control mutants survive sign-off's draw: `pwl_lu_solver.sv:366` and `:477` at both levels, and `pwl_recip.sv:108` and `pwl_lu_solver.sv:90` at the release level. Checkers bound into the lanes catch a patch
+- Mutants survive sign-off's draw: `pwl_lu_solver.sv:366` and `:477` at both levels, and `pwl_recip.sv:108` and `pwl_lu_solver.sv:90` at the release level. Checkers bound into the lanes catch a patch
   written from each (`make bench-faults`), but the sign-off bench can't compile them.
 - In the east order lanes 1 to 3 leave 1 to 3 cycles after lane 0, and the latency figures count
   from each lane's place, as the interface specifies (design review D1).
@@ -70,8 +70,8 @@ Open points:
   (doc/integration.rst, Views).
 - Power at SS and FF uses the switching activity of the TT run and has no glitch power.
 - Margins are thin: setup +25.7 and +25.9 ps at SS, hold +8.3 and +7.4 ps at FF.
-- At four lanes the testbench runs take about 43 s together (run bench-6), above the sign-off's
-  guide of 40 s. Run west_reset covers single 8-cycle core resets, not overlapping or longer ones.
+- At four lanes the testbench runs take 48.6 s of simulation together (run signoff-13), above the
+  sign-off's guide of 40 s. Run west_reset covers single 8-cycle core resets, not overlapping or longer ones.
 - CI on the release commit passed 56 of 56 steps in 2,122 s (run ci-5), above the 30-minute aim,
   while both release-bar runs shared the machine. It was not run again on an idle machine.
 
