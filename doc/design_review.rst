@@ -293,5 +293,9 @@ each), and the unit testbenches are in ``tests/unit``.
        idle and 13 in mid-step. Step 0 after each reset must start at a + 3,
        or at a + 4 when that is the first strobe, and leave 1,150 cycles
        later. For offers from a on, the following step shows the offered
-       lane fresh only if its beat was taken. ``make bench-faults`` sees the
-       run fail when the west port opens an edge early.
+       lane fresh only if its beat was taken. The same run holds resets of
+       40 and 100 cycles, and pairs whose second reset begins 1 to 4 edges
+       after the first ends, with a beat and a strobe on every edge from a - 1
+       of the first to a + 4 of the second. ``make bench-faults`` sees the
+       run fail when the west port opens an edge early or late, and when a
+       reset at a + 1 of the one before closes it an edge late.

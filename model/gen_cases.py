@@ -1388,8 +1388,9 @@ def case_east_reset():
 
 
 def case_west_reset():
-    builder = Builder("west_reset", "a west beat and a strobe offered on each edge from b to a + 4 of a core reset, "
-                      "with the core idle and in mid-step", 22, bases=[[0] * PORTS for _ in range(LANES)])
+    builder = Builder("west_reset", "a west beat and a strobe offered around core resets of 8 to 100 cycles and "
+                      "pairs of resets a few edges apart, with the core idle and in mid-step", 22,
+                      bases=[[0] * PORTS for _ in range(LANES)])
     builder.load_tables()
 
     # Every window starts at segment 0, so the steps just after a reset, which start there, solve
@@ -1408,6 +1409,25 @@ def case_west_reset():
     for step, offer in enumerate(offers):
         strobe = fed_step(builder, edge, step)
         last = west_offer(builder, strobe + 40 + 61 * offer, length, offer)
+        edge = last + STEP
+
+    # long resets, idle and in mid-step, the second without an offer at a + 3
+    reset = edge + 60
+    release = reset + 40
+    last = west_burst(builder, [(reset, 40)], range(release - 1, release + 5))
+    strobe = fed_step(builder, last + STEP, 1)
+    reset = strobe + 300
+    release = reset + 100
+    last = west_burst(builder, [(reset, 100)], [release - 1, release, release + 1, release + 2, release + 4])
+    edge = last + STEP
+
+    # A second reset begins at a + 1 to a + 4 of one in mid-step, before the port has opened or
+    # just after it, and the port opens at a + 3 of the second.
+    for gap in range(1, pm.WEST_OPEN_DELAY + 2):
+        strobe = fed_step(builder, edge, gap)
+        reset = strobe + 200 * gap
+        second = reset + length + gap
+        last = west_burst(builder, [(reset, length), (second, length)], range(reset + length - 1, second + length + 5))
         edge = last + STEP
     return builder.finish(edge + 300)
 
@@ -1436,13 +1456,39 @@ def west_offer(builder, reset, length, offer):
         builder.beat(offered, lane, 1, builder.choose(lane, 1, 3))
     if offered < release:
         return first
-    return fed_step(builder, first + STEP, 0, skip=lane)
+    return fed_step(builder, first + STEP, 0, skip=[lane])
 
 
-def fed_step(builder, strobe, step, skip=None):
-    """A step with a beat for every lane but skip, voltages chosen for a mix of solve counts."""
+def west_burst(builder, resets, edges):
+    """Core resets, (b, length) in order, and a west beat and a strobe at each of edges, followed by
+    steps 0 and 1. Returns the strobe of step 1.
+
+    Beats and strobes before a + 3 of the last reset are lost, and their beats go to lane 0. The
+    first strobe from a + 3 starts step 0 with every lane stale, and a later one is an overrun.
+    The beats from a + 3 go to the highest lanes, one each, so in step 1 only they are fresh
+    besides any lane that step 1 feeds itself."""
+    for reset, length in resets:
+        builder.core_reset(reset, length)
+    opens = sum(resets[-1]) + pm.WEST_OPEN_DELAY
+    taken = [edge for edge in edges if edge >= opens]
+    for edge in edges:
+        if edge < opens:
+            builder.case.stimulus.west.append((edge, pm.pack_west(0, 1, builder.choose(0, 1, 2))))
+            builder.case.stimulus.strobes.append(edge)
+    builder.strobe(taken[0], start_load=True)
+    builder.case.stimulus.strobes.extend(taken[1:])
+    quiet_reads(builder, taken[0] + 300, [pm.REGISTER_STEP_COUNT, pm.REGISTER_OVERRUN_COUNT,
+                                          pm.REGISTER_STALE_COUNT], spacing=20, deadline=600)
+    lanes = [LANES - 1 - index for index in range(len(taken))]
+    for edge, lane in zip(taken, lanes):
+        builder.beat(edge, lane, 1, builder.choose(lane, 1, 3))
+    return fed_step(builder, taken[0] + STEP, 0, skip=[0] + lanes)
+
+
+def fed_step(builder, strobe, step, skip=()):
+    """A step with a beat for every lane but those in skip, voltages chosen for a mix of solve counts."""
     for lane in range(LANES):
-        if lane == skip:
+        if lane in skip:
             continue
         config = rotate(step, lane)
         builder.beat(strobe - 900 + 7 * lane, lane, config, builder.choose(lane, config, min(mixed(step, lane), 5)))

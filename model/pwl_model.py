@@ -483,10 +483,13 @@ class Block:
             # A core reset closes the ports at edge b + 2, and the east port runs on until then.
             # West beats and strobes at b to b + 2 are taken but leave nothing behind once the reset
             # has cleared the banks and the lanes, and the west port stays closed until it opens at
-            # a + 3, so all of them up to a + 2 are dropped here.
+            # a + 3, so all of them up to a + 2 are dropped here. A reset that begins before the
+            # last one has opened the port takes over its edges, since both clear the same state.
             if edge in resets:
                 if resets[edge] < RESET_CYCLES_MIN:
                     raise Ambiguous("core reset at edge %d is shorter than %d cycles" % (edge, RESET_CYCLES_MIN))
+                if west_opens is not None and edge <= west_opens - WEST_OPEN_DELAY:
+                    raise Ambiguous("core reset at edge %d begins before the one before it has ended" % edge)
                 ports_close = edge + EARLY_TAP_DELAY
                 west_opens = edge + resets[edge] + WEST_OPEN_DELAY
             closing = False

@@ -267,6 +267,8 @@ module dunnock_pwl_tb;
   int axi_reset_edges = 0;
   int core_reset_edge = -1;
   int core_release_edge = -1;
+  int earlier_reset_edge = -1;
+  int earlier_release_edge = -1;
   int axi_release_edge = -1;
   bit core_powered_up = 1'b0;
   int power_up_edge = -1;
@@ -304,43 +306,66 @@ module dunnock_pwl_tb;
   end
 
   // The west port is open at edges b to b + 2 of a core reset, closed from b + 3 to a + 2 and open
-  // again from a + 3. The power-up reset is judged from its edge a, the first clk rise with rst_n
-  // high. A beat or strobe offered while the port is closed is refused, which is no fault.
-  function automatic bit in_core_reset();
-    return origin >= 0 && core_reset_edge >= 0 && relative_edge() >= core_reset_edge
-           && relative_edge() <= core_release_edge + 3;
+  // again from a + 3. A reset may begin within a few edges of the last one's release, so the
+  // reset before the latest is kept as well, and the port is closed where either closes it. The
+  // power-up reset is judged from its edge a, the first clk rise with rst_n high. A beat or strobe
+  // offered while the port is closed is refused, which is no fault.
+  function automatic bit near_core_reset(input int reset_edge, input int release_edge);
+    return origin >= 0 && reset_edge >= 0 && relative_edge() >= reset_edge && relative_edge() <= release_edge + 3;
+  endfunction
+
+  function automatic bit west_closed(input int reset_edge, input int release_edge);
+    return near_core_reset(reset_edge, release_edge) && relative_edge() >= reset_edge + 3
+           && relative_edge() <= release_edge + 2;
+  endfunction
+
+  function automatic string reset_place(input int reset_edge, input int release_edge);
+    if (relative_edge() < release_edge)
+      return $sformatf("b + %0d", relative_edge() - reset_edge);
+    return $sformatf("a + %0d", relative_edge() - release_edge);
   endfunction
 
   function automatic string west_place();
-    if (in_core_reset() && relative_edge() < core_release_edge)
-      return $sformatf("at edge b + %0d of the core reset", relative_edge() - core_reset_edge);
-    if (in_core_reset())
-      return $sformatf("at edge a + %0d of the core reset", relative_edge() - core_release_edge);
+    bit latest;
+    bit earlier;
+    latest = near_core_reset(core_reset_edge, core_release_edge);
+    earlier = near_core_reset(earlier_reset_edge, earlier_release_edge);
+    if (latest && earlier)
+      return $sformatf("at edge %s of a core reset and %s of the next",
+                       reset_place(earlier_reset_edge, earlier_release_edge),
+                       reset_place(core_reset_edge, core_release_edge));
+    if (latest)
+      return $sformatf("at edge %s of the core reset", reset_place(core_reset_edge, core_release_edge));
+    if (earlier)
+      return $sformatf("at edge %s of the core reset", reset_place(earlier_reset_edge, earlier_release_edge));
     if (edge_count <= power_up_edge + 3)
       return $sformatf("at edge a + %0d of the power-up reset", edge_count - power_up_edge);
     return "outside a core reset";
   endfunction
 
   task automatic check_west();
-    bit in_reset;
     bit open;
+    bit first;
+    bit releasing;
     int at;
     if (!core_powered_up)
       return;
 
     at = relative_edge();
-    in_reset = in_core_reset();
-    open = edge_count >= power_up_edge + 3;
-    if (in_reset)
-      open = at <= core_reset_edge + 2 || at >= core_release_edge + 3;
+    open = edge_count >= power_up_edge + 3 && !west_closed(core_reset_edge, core_release_edge)
+           && !west_closed(earlier_reset_edge, earlier_release_edge);
+    first = (near_core_reset(core_reset_edge, core_release_edge) && at == core_release_edge + 3)
+            || (near_core_reset(earlier_reset_edge, earlier_release_edge) && at == earlier_release_edge + 3);
+    releasing = (west_closed(core_reset_edge, core_release_edge) && at >= core_release_edge)
+                || (west_closed(earlier_reset_edge, earlier_release_edge) && at >= earlier_release_edge);
 
     // west_ready against the interface
     if (west_ready !== open) begin
-      if (open && in_reset && at == core_release_edge + 3)
+      if (open && first)
         fail("west_ready still low at the first edge after the core reset");
       else if (open)
         fail($sformatf("west_ready low %s, where the port is open", west_place()));
-      else if (in_reset && at >= core_release_edge)
+      else if (releasing)
         fail($sformatf("west_ready high before the core reset has ended, %s", west_place()));
       else
         fail($sformatf("west_ready high %s, where the port is closed", west_place()));
@@ -350,6 +375,10 @@ module dunnock_pwl_tb;
     if (open && west_ready !== 1'b1 && west_strobe)
       fail($sformatf("strobe refused %s", west_place()));
   endtask
+
+  function automatic bit east_closed(input int reset_edge, input int release_edge);
+    return near_core_reset(reset_edge, release_edge) && relative_edge() > reset_edge + 2;
+  endfunction
 
   task automatic check_east();
     logic [255:0] want;
@@ -365,8 +394,8 @@ module dunnock_pwl_tb;
 
     // The east port closes after edge b + 2 of a core reset and stays closed past edge a + 2. A
     // beat that leaves up to edge b + 2 is checked like any other.
-    if (origin >= 0 && core_reset_edge >= 0 && relative_edge() > core_reset_edge + 2
-        && relative_edge() <= core_release_edge + 3 && east_valid !== 1'b0)
+    if ((east_closed(core_reset_edge, core_release_edge) || east_closed(earlier_reset_edge, earlier_release_edge))
+        && east_valid !== 1'b0)
       fail("east_valid high after edge b + 2 of the core reset");
     if (!(east_valid === 1'b1 && east_ready))
       return;
@@ -547,6 +576,8 @@ module dunnock_pwl_tb;
           east_ready <= stimulus[stimulus_index][256];
         KIND_CORE_RESET: begin
           rst_n <= 1'b0;
+          earlier_reset_edge = core_reset_edge;
+          earlier_release_edge = core_release_edge;
           core_reset_edge = upcoming;
           core_release_edge = upcoming + int'(stimulus[stimulus_index][279:256]);
         end
