@@ -641,6 +641,15 @@ the reset, ``START_LOAD`` is 1 and ``START_SEGMENT`` is 0, so the first strobe
 loads segment 0 into all ports unless the host has written other start
 segments before it.
 
+The target acts on the value of the tap at each ``aclk`` edge. When a second
+core reset begins a few edges after the release of the one before, edge A + 1
+of the first can be edge B of the second, and then B wins: the readies stay
+low, no waiting access is handed over, and the target opens only at A + 1 of
+the second reset. This happens when the second reset begins at a + 1 or a + 2
+of the first, and at a + 3 when a + 3 is not an ``aclk`` edge. For b = a + 1,
+the tap is released for one ``clk`` cycle only, and where a + 3 is not an
+``aclk`` edge the target never samples the release at all.
+
 AXI reset
 ~~~~~~~~~
 
