@@ -41,3 +41,5 @@ release-2,2026-12-23,release bars,3,90844,25.7,0.0,8.3,0,0,31602,"signoff run --
 release-3,2026-12-23,release bars,4,126055,25.9,0.0,7.4,0,0,42440,"signoff run --release on the signoff-13 build, 119 min beside release-2 and ci-5: SIGNOFF PASS, 29 passed, lock, goals and record included"
 handoff-6,2026-12-23,hand-off views,3 and 4,,,,,,,,"make handoff on the release 1.1 builds: every check passed at both levels (409 s and 495 s), OpenSTA SDC gaps at most 0.001 ps, 678 of 678 pins at the top"
 ci-5,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of 2af26ad with an empty HOME: 56 of 56 steps passed in 2,122 s beside two release-bar runs, above the 30-minute aim"
+ci-6,2026-12-24,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of de7e488 (the sources of release 1.1) with an empty HOME, the machine otherwise idle: 56 of 56 steps passed on both levels in 905 s"
+bench-7,2026-12-24,testbench,3 and 4,,,,,,,,"signoff run --only bench on de7e488, both levels side by side on an otherwise idle machine: 16 of 16 items at each, 13.6 s and 18.6 s of RTL simulation (signoff-13's 48.6 s was taken beside another sign-off)"
