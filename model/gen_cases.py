@@ -264,9 +264,10 @@ class Builder:
                                                  fixed_response=response, model_edge=model_edge, taken=taken,
                                                  answer=answer))
 
-    def read(self, edge, address, flags=0, deadline=0, response=None, settle=0, stall=0, taken=0):
+    def read(self, edge, address, flags=0, deadline=0, response=None, settle=0, stall=0, taken=0, model_edge=None):
         self.case.operations.append(AxiOperation(edge, READ, address, flags=flags, deadline=deadline,
-                                                 fixed_response=response, settle=settle, stall=stall, taken=taken))
+                                                 fixed_response=response, settle=settle, stall=stall, taken=taken,
+                                                 model_edge=model_edge))
 
     # west side
     def beat(self, edge, lane, config, voltages, junk=True):
@@ -366,14 +367,14 @@ class Builder:
 # of the bench's count, and a reset's length runs to the edge at which the first synchronizer stage
 # samples the pin high.
 
-def aclk_edge(edge):
-    """The first aclk edge at or after a clk edge."""
-    return edge + (edge & 1)
+aclk_edge = pm.aclk_edge
 
 
-def core_reset_first_handshake(reset, length):
-    """Edge A + 2 (aclk) of a core reset that ends at edge a = reset + length."""
-    return aclk_edge(reset + length + 3) + 4
+def core_reset_first_handshake(resets, reset):
+    """The first aclk edge after the target opens again once the core reset at edge reset has begun.
+    resets holds (b, length) of the resets around it. This is A + 2 of that reset, or of a second one
+    whose B falls on its A + 1."""
+    return pm.target_reopening(resets, reset) + pm.ACLK_RATIO
 
 
 def axi_reset_first_handshake(reset, length):
@@ -1230,7 +1231,8 @@ def case_axi_errors():
 
 
 def case_core_reset():
-    builder = Builder("core_reset", "core reset alone in mid-step with AXI accesses at its edge and just after", 19)
+    builder = Builder("core_reset", "core resets in mid-step and idle, alone and in pairs a few edges apart, "
+                      "with AXI accesses at their edges and just after", 19)
 
     # Segment 0 of every port conducts everything with 1 ohm and no offset, for the strobe that comes
     # right after a reset, when every start segment is 0.
@@ -1248,7 +1250,7 @@ def case_core_reset():
     reset = strobes[2] + 500
     length = 24
     release = reset + length
-    first_handshake = core_reset_first_handshake(reset, length)
+    first_handshake = core_reset_first_handshake([(reset, length)], reset)
     table_read = pm.table_byte_address(1, 4, 1)
     staged = pm.table_byte_address(LANES - 1, 1, 200)
     builder.read(reset - 4, table_read, flags=FLAG_OVERLAP | FLAG_EITHER, deadline=reset + length + 300)
@@ -1302,8 +1304,19 @@ def case_core_reset():
     # the word is lost.
     edge = aclk_edge(first + 2 * STEP + 100)
     edge = reset_entry_write(builder, edge, (0, 2, 250), 3, written=True)
-    reset_entry_write(builder, aclk_edge(edge + 400), (1, 3, 251), 2, written=False)
-    return builder.finish(edge + 1000)
+    edge = reset_entry_write(builder, aclk_edge(edge + 400), (1, 3, 251), 2, written=False)
+
+    # Pairs of resets with the lanes idle, the second beginning 1 to 4 edges after the first ends,
+    # with a + 3 of the first on an aclk edge and off it, and a register write or an upper table
+    # half waiting in the target
+    index = 0
+    for gap in range(1, 5):
+        for on_aclk in (True, False):
+            for upper_half in (False, True):
+                first = aclk_edge(edge + 100) + (1 if on_aclk else 0)
+                edge = reset_pair_accesses(builder, first, gap, upper_half, index)
+                index += 1
+    return builder.finish(edge + 300)
 
 
 def reset_entry_write(builder, edge, word, delay, written):
@@ -1319,7 +1332,7 @@ def reset_entry_write(builder, edge, word, delay, written):
     reset = edge + delay
     length = 24
     release = reset + length
-    first_handshake = core_reset_first_handshake(reset, length)
+    first_handshake = core_reset_first_handshake([(reset, length)], reset)
     if written:
         builder.write(edge, target + 4, 0x40800000 + address, response=pm.OKAY, answer=pm.SLVERR, model_edge=edge,
                       taken=edge, deadline=reset + 20)
@@ -1343,6 +1356,61 @@ def reset_entry_write(builder, edge, word, delay, written):
         builder.read(release + 2, pm.REGISTER_START_SEGMENT, taken=first_handshake, deadline=release + 200)
         quiet_reads(builder, release + 60, [target, target + 4], spacing=20, deadline=300)
     return release + 300
+
+
+def reset_pair_accesses(builder, first, gap, upper_half, index):
+    """Two core resets of the shortest length, the first at edge first and the second gap edges after
+    its release, with accesses around them. Returns the edge after the last read-back.
+
+    A write and a read of the same address are taken into the target at B - 2 and B of the first
+    reset and wait there. Where A + 1 of the first is B of the second, B wins and the write is
+    handed over only at A + 1 of the second, on the reset core. Otherwise the write is handed over
+    at A + 1 of the first, answered SLVERR at B of the second one aclk edge later, and leaves nothing
+    behind. A lower table half offered in the first reset is taken in the first handshake after it,
+    which is that B or A + 2 of the second, and its upper half offered in the second reset completes
+    the word."""
+    length = pm.RESET_CYCLES_MIN
+    second = first + length + gap
+    resets = [(first, length), (second, length)]
+    closing = pm.target_closing(first)
+    opening = pm.target_reopening(resets, first)
+    reopening = pm.target_reopening(resets, second)
+    lane = index % LANES
+
+    # waiting write: a start segment register, or the upper half of a loaded word whose lower half
+    # was staged before the reset emptied the stage
+    if upper_half:
+        word = pm.table_byte_address(lane, index % 6, 1)
+        builder.write(first - 80, word, 0x3F000000 + index, response=pm.OKAY, deadline=first - 10)
+        address = word + 4
+        value = 0x40000000 + index
+        response = pm.SLVERR
+    else:
+        address = pm.REGISTER_START_SEGMENT + 4 * lane
+        value = builder.pack_segments([(index + 5 * port) % pm.SEGMENTS for port in range(PORTS)])
+        response = pm.OKAY
+    if opening < reopening:
+        if not pm.tap_asserted(resets, opening + 2):
+            raise pm.Ambiguous("reset pair at edge %d: the write handed over at %d is not refused" % (first, opening))
+        builder.write(closing - 2, address, value, flags=FLAG_OVERLAP, response=response, answer=pm.SLVERR,
+                      model_edge=opening, taken=closing - 2, deadline=opening + 4)
+    else:
+        builder.write(closing - 2, address, value, flags=FLAG_OVERLAP, response=response, model_edge=reopening,
+                      taken=closing - 2, deadline=reopening + 300)
+    builder.read(closing, address, flags=FLAG_OVERLAP, model_edge=reopening + 6, taken=closing,
+                 deadline=reopening + 300)
+
+    # a word written in the first handshakes
+    staged = pm.table_byte_address(lane, 2, 220 + index)
+    builder.write(first + 6, staged, 0x3E000000 + index, flags=FLAG_OVERLAP, response=pm.OKAY,
+                  model_edge=reopening + 2, taken=opening + 2, deadline=reopening + 300)
+    builder.write(second + 6, staged + 4, 0x3D000000 + index, response=pm.OKAY, model_edge=reopening + 4,
+                  taken=reopening + 2 if opening < reopening else 0, deadline=reopening + 300)
+    for reset, length in resets:
+        builder.core_reset(reset, length)
+
+    quiet_reads(builder, reopening + 100, [address, staged, staged + 4], spacing=20, deadline=300)
+    return reopening + 200
 
 
 def case_east_reset():

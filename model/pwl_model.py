@@ -13,6 +13,7 @@ SEND_START_CYCLE = 1149
 EARLY_TAP_DELAY = 2
 WEST_OPEN_DELAY = 3
 RESET_CYCLES_MIN = 8
+ACLK_RATIO = 2
 
 FLAG_ERROR = 1
 FLAG_STALE = 2
@@ -259,6 +260,44 @@ def pack_east(result, lane, step):
     data |= result.flags << 228
     data |= (step & 0xFFFF) << 232
     return data
+
+
+# AXI target against core resets
+# Edges are clk edges of the bench's count, in which aclk rises on the even ones.
+
+def aclk_edge(edge):
+    """The first aclk edge at or after a clk edge."""
+    return edge + edge % ACLK_RATIO
+
+
+def tap_asserted(core_resets, edge):
+    """Whether a clk edge samples the early tap asserted, which it does from b + 3 to a + 2 of each
+    core reset. core_resets holds (b, length) with a = b + length."""
+    return any(reset + EARLY_TAP_DELAY < edge <= reset + length + EARLY_TAP_DELAY for reset, length in core_resets)
+
+
+def target_open(core_resets, edge):
+    """Whether the target may hand an access over at an aclk edge and raise its readies after it.
+
+    It must sample the tap released at that edge and at the aclk edge before, so after a core reset
+    it opens at A + 1. Where A + 1 samples the tap asserted again, it is edge B of the next reset,
+    and B wins."""
+    return not tap_asserted(core_resets, edge) and not tap_asserted(core_resets, edge - ACLK_RATIO)
+
+
+def target_closing(reset):
+    """Edge B of the core reset that begins at clk edge reset."""
+    return aclk_edge(reset + EARLY_TAP_DELAY + 1)
+
+
+def target_reopening(core_resets, reset):
+    """The aclk edge at which the target opens again after the core reset that begins at clk edge
+    reset, and hands over an access that waited: its A + 1, or that of a later reset whose B came
+    first."""
+    edge = target_closing(reset)
+    while not target_open(core_resets, edge):
+        edge += ACLK_RATIO
+    return edge
 
 
 # block
@@ -581,6 +620,20 @@ def self_test():
     if not solve(identity, [fp.ONE] * PORTS, [entry] * PORTS).error:
         failures += 1
         print("FAIL zero pivot not reported")
+
+    # After a pair of core resets the target opens at A + 1 of the second where B of the second falls
+    # on A + 1 of the first, for a second reset at a + 1 or a + 2, or at a + 3 off an aclk edge.
+    for first in (101, 102):
+        release = first + RESET_CYCLES_MIN
+        for gap in range(1, 5):
+            second = release + gap
+            resets = [(first, RESET_CYCLES_MIN), (second, RESET_CYCLES_MIN)]
+            wins = gap <= 2 or (gap == 3 and (release + 3) % ACLK_RATIO != 0)
+            opens = aclk_edge((second if wins else first) + RESET_CYCLES_MIN + EARLY_TAP_DELAY + 1) + ACLK_RATIO
+            if target_reopening(resets, first) != opens:
+                failures += 1
+                print("FAIL reset pair at edge %d, gap %d: the target opens at %d, not %d" % (
+                    first, gap, target_reopening(resets, first), opens))
     print("pwl_model self-test: %d failures" % failures)
     return failures == 0
 

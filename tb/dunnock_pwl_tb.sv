@@ -443,9 +443,54 @@ module dunnock_pwl_tb;
                      operation_deadline(index)));
   endtask
 
+  // The AXI target samples the early tap at each aclk edge and sees it asserted from edge b + 3 to
+  // a + 2 of a core reset. It opens only at an edge that samples the tap released there and at the
+  // aclk edge before, which is A + 1, or A + 1 of the next reset where that edge is its B. After any
+  // other edge its readies are low.
+  function automatic bit tap_asserted(input int at);
+    return origin >= 0
+           && ((core_reset_edge >= 0 && at >= core_reset_edge + 3 && at <= core_release_edge + 2)
+               || (earlier_reset_edge >= 0 && at >= earlier_reset_edge + 3 && at <= earlier_release_edge + 2));
+  endfunction
+
+  function automatic string edge_name(input int at, input int reset_edge, input int release_edge);
+    if (at < release_edge)
+      return $sformatf("b + %0d", at - reset_edge);
+    return $sformatf("a + %0d", at - release_edge);
+  endfunction
+
+  function automatic string tap_place(input int at);
+    if (at < core_reset_edge)
+      return $sformatf("edge %s of the core reset", edge_name(at, earlier_reset_edge, earlier_release_edge));
+    if (earlier_reset_edge >= 0 && at <= earlier_release_edge + 8)
+      return $sformatf("edge %s of a core reset and %s of the next",
+                       edge_name(at, earlier_reset_edge, earlier_release_edge),
+                       edge_name(at, core_reset_edge, core_release_edge));
+    return $sformatf("edge %s of the core reset", edge_name(at, core_reset_edge, core_release_edge));
+  endfunction
+
+  task automatic check_axi_closed();
+    int decided;
+    string readies;
+    decided = relative_edge() - 2;
+    if (!tap_asserted(decided) && !tap_asserted(decided - 2))
+      return;
+    readies = "";
+    if (axi_awready !== 1'b0)
+      readies = {readies, " axi_awready"};
+    if (axi_wready !== 1'b0)
+      readies = {readies, " axi_wready"};
+    if (axi_arready !== 1'b0)
+      readies = {readies, " axi_arready"};
+    if (readies != "")
+      fail($sformatf("%s high after %s, where the AXI target is closed", readies.substr(1, readies.len() - 1),
+                     tap_place(decided)));
+  endtask
+
   // AXI handshakes and responses, at aclk rises
   task automatic sample_axi();
     int index;
+    check_axi_closed();
     if (!aresetn)
       return;
     if (verbose && ((axi_awvalid && axi_awready === 1'b1) || (axi_arvalid && axi_arready === 1'b1)))

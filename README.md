@@ -72,8 +72,6 @@ Open points:
 - Margins are thin: setup +25.7 and +25.9 ps at SS, hold +8.3 and +7.4 ps at FF.
 - At four lanes the testbench runs take 48.6 s of simulation together (run signoff-13), above the
   sign-off's guide of 40 s.
-- No run makes AXI accesses near a pair of core resets in which the second begins within a few
-  edges of the first one's release. Run west_reset drives only the west port there.
 - CI on the release commit passed 56 of 56 steps in 2,122 s (run ci-5), above the 30-minute aim,
   while both release-bar runs shared the machine. It was not run again on an idle machine.
 
