@@ -297,7 +297,8 @@ The clock insertion delay of each pin is in the Liberty model. The port budgets
 are measured from the clock edge at the block's clock pins, so the die's tree
 must deliver ``clk`` to the block and to its two network tiles with a skew that
 the neighbours' budgets can absorb. The insertion delays of the routed block,
-from ``make clock-report`` on the signed-off layout, are as follows.
+from ``make clock-report`` on the layout of release 1.1 (run signoff-18), are as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -308,21 +309,21 @@ from ``make clock-report`` on the signed-off layout, are as follows.
      - FF insertion (ps)
      - Skew SS / FF (ps)
    * - ``clk``, 19,099 registers
-     - 326.2 to 351.8
-     - 193.0 to 213.0
-     - 25.6 / 20.0
+     - 326.1 to 351.7
+     - 192.9 to 212.8
+     - 25.6 / 19.9
    * - ``aclk``, 175 registers
      - 347.7 to 352.2
      - 204.0 to 207.6
-     - 4.6 / 3.6
+     - 4.5 / 3.6
    * - ``clk``, 24 table macros
-     - 269.3 to 287.1
-     - 168.9 to 178.7
-     - 17.8 / 9.8
+     - 268.7 to 287.0
+     - 168.5 to 178.7
+     - 18.3 / 10.2
 
-The macros are clocked ahead of the registers (60.9 ps at SS, 27.7 ps at FF),
+The macros are clocked ahead of the registers (61.0 ps at SS, 27.8 ps at FF),
 which gives their read data more time to the registers. Between the two clocks the worst
-register pair inside the block differs by 13.2 ps at SS and 4.0 ps at FF, which
+register pair inside the block differs by 13.3 ps at SS and 4.1 ps at FF, which
 leaves the rest of the 30 ps allowance to the die's tree.
 
 Port budgets
@@ -403,7 +404,7 @@ order.
 
 ``scan_en`` enters next to the scan ports and drives a buffer tree of seven
 levels to the 19,270 scan flops and the 190 clock-gate test enables. A change
-at the pin needs 350.3 ps at SS and 188.6 ps at FF before the next ``clk``
+at the pin needs 350.1 ps at SS and 188.4 ps at FF before the next ``clk``
 edge at the pin, with the tree, the clock latency and the setup of every flop
 and gate counted. Its worst slew is 117.5 ps (``make scan-enable-report`` on
 the signed-off layout). The tester must allow at least 1 ns between the last

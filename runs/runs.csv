@@ -43,3 +43,8 @@ handoff-6,2026-12-23,hand-off views,3 and 4,,,,,,,,"make handoff on the release 
 ci-5,2026-12-23,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of 2af26ad with an empty HOME: 56 of 56 steps passed in 2,122 s beside two release-bar runs, above the 30-minute aim"
 ci-6,2026-12-24,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of de7e488 (the sources of release 1.1) with an empty HOME, the machine otherwise idle: 56 of 56 steps passed on both levels in 905 s"
 bench-7,2026-12-24,testbench,3 and 4,,,,,,,,"signoff run --only bench on de7e488, both levels side by side on an otherwise idle machine: 16 of 16 items at each, 13.6 s and 18.6 s of RTL simulation (signoff-13's 48.6 s was taken beside another sign-off)"
+signoff-15,2026-12-24,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4 on a clean checkout of 843b02c (west_reset with long resets and pairs), 52 min to the verdict beside signoff-16: SIGNOFF PASS, 28 passed, lock compared, goals met; same figures as signoff-13; project checks pass"
+signoff-16,2026-12-24,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same checkout of 843b02c, 39 min to the verdict: SIGNOFF PASS, 28 passed, lock compared, goals met; same figures as signoff-14; project checks pass"
+bench-8,2026-12-24,testbench,3 and 4,,,,,,,,"west_reset: resets of 40 and 100 cycles and pairs 1 to 4 edges apart; core_reset: AXI accesses across 16 pairs; testbench keeps two resets; bench-faults 21 of 21 at both levels; sign-off bench 10.8 s and 16.7 s"
+signoff-17,2026-12-24,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4 on a clean checkout of 3ba71fa (both reset changes), 59 min to the verdict beside signoff-18: SIGNOFF PASS, 28 passed, lock compared, goals met; same figures as signoff-13; DEF and picture byte for byte those of signoff-15; project checks pass"
+signoff-18,2026-12-24,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same checkout of 3ba71fa, 42 min to the verdict: SIGNOFF PASS, 28 passed, lock compared, goals met; same figures as signoff-14; project checks pass"
