@@ -1,6 +1,25 @@
 Releases
 ========
 
+After release 1.1
+-----------------
+
+Only the testbench, the reference model and the interface's note on close core resets have
+changed since release 1.1, so the views handed over stand. Three of the release's open points are closed by later runs:
+
+- **Reset coverage.** west_reset now also holds core resets of 40 and 100 cycles and pairs of
+  resets whose second begins 1 to 4 edges after the first ends, and core_reset makes AXI accesses
+  that wait across 16 such pairs. The interface (Resets, Core reset) now says which row wins when
+  edge A + 1 of one reset is edge B of the next (runs/bench-8.rst).
+- **Bench time.** On an otherwise idle machine the bench's runs take 13.6 s and 18.6 s of
+  simulation at the two levels (bench-7), and 12.1 s and 19.9 s with the new runs in signoff-18
+  and signoff-17. The 48.6 s of signoff-13 was taken beside another sign-off.
+- **CI time.** ``.ci/run`` passed 56 of 56 steps on the sources of release 1.1 in 905 s on an
+  idle machine (ci-6).
+
+Commit 3ba71fa signs off at both levels from a clean checkout, with the release's figures. Its
+derivative's layout picture is doc/layout.png byte for byte (signoff-17 and signoff-18, runs/signoff-15.rst).
+
 Release 1.1
 -----------
 

@@ -56,12 +56,21 @@ all runs, and runs/signoff.csv for the recorded figures.
 The RTL units are frozen at commit a95807b; the derivative adds only its generated top.
 doc/release.rst says what each release holds and what changed.
 
+Since release 1.1 only the testbench, the reference model and the interface's note on close
+core resets have changed. The west_reset run gained long core resets and pairs of resets a few
+edges apart, and core_reset AXI accesses waiting across such pairs (runs/bench-8.rst). Commit
+3ba71fa was signed off again at both levels from a clean checkout, with the same figures and a
+layout picture that is doc/layout.png byte for byte (signoff-17 and signoff-18,
+runs/signoff-15.rst).
+
 Open points:
 
 - The SRAM model is abstract and typical only, so the macro paths, the power and the drop are
   estimates, and both levels must be signed off again with a real memory's views.
-- Mutants survive sign-off's draw: `pwl_lu_solver.sv:366` and `:477` at both levels, and `pwl_recip.sv:108` and `pwl_lu_solver.sv:90` at the release level. Checkers bound into the lanes catch a patch
-  written from each (`make bench-faults`), but the sign-off bench can't compile them.
+- Mutants survive sign-off's draw: `pwl_lu_solver.sv:366` and `:477` at both levels, and
+  `pwl_recip.sv:108` and `pwl_lu_solver.sv:90` at the release level. Checkers bound into the
+  lanes catch a patch written from each (`make bench-faults`), but the sign-off bench can't
+  compile them. That each is unseen at the ports rests on reading the RTL, not on a proof.
 - In the east order lanes 1 to 3 leave 1 to 3 cycles after lane 0, and the latency figures count
   from each lane's place, as the interface specifies (design review D1).
 - The standalone SDCs hold the sign-off timer's reading of the port budgets (run handoff-5). Read
@@ -70,10 +79,12 @@ Open points:
   (doc/integration.rst, Views).
 - Power at SS and FF uses the switching activity of the TT run and has no glitch power.
 - Margins are thin: setup +25.7 and +25.9 ps at SS, hold +8.3 and +7.4 ps at FF.
-- At four lanes the testbench runs take 48.6 s of simulation together (run signoff-13), above the
-  sign-off's guide of 40 s.
-- CI on the release commit passed 56 of 56 steps in 2,122 s (run ci-5), above the 30-minute aim,
-  while both release-bar runs shared the machine. It was not run again on an idle machine.
+- No run places a core reset near the power-up reset, or an AXI reset across a pair of core
+  resets.
+
+The bench's runs take 12.1 s and 19.9 s of simulation together in signoff-18 and signoff-17,
+within the sign-off's guide of 40 s. CI passed 56 of 56 steps on the sources of release 1.1 in
+905 s on an idle machine (run ci-6).
 
 ## Building and testing
 
