@@ -18,7 +18,8 @@ changed since release 1.1, so the views handed over stand. Three of the release'
   idle machine (ci-6).
 
 Commit 3ba71fa signs off at both levels from a clean checkout, with the release's figures. Its
-derivative's layout picture is doc/layout.png byte for byte (signoff-17 and signoff-18, runs/signoff-15.rst).
+derivative's layout picture is doc/layout.png byte for byte (signoff-17 and signoff-18), and passes the release bars on the same builds (release-4 and
+release-5, runs/signoff-15.rst).
 
 Release 1.1
 -----------

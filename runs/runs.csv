@@ -48,3 +48,5 @@ signoff-16,2026-12-24,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl
 bench-8,2026-12-24,testbench,3 and 4,,,,,,,,"west_reset: resets of 40 and 100 cycles and pairs 1 to 4 edges apart; core_reset: AXI accesses across 16 pairs; testbench keeps two resets; bench-faults 21 of 21 at both levels; sign-off bench 10.8 s and 16.7 s"
 signoff-17,2026-12-24,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4 on a clean checkout of 3ba71fa (both reset changes), 59 min to the verdict beside signoff-18: SIGNOFF PASS, 28 passed, lock compared, goals met; same figures as signoff-13; DEF and picture byte for byte those of signoff-15; project checks pass"
 signoff-18,2026-12-24,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same checkout of 3ba71fa, 42 min to the verdict: SIGNOFF PASS, 28 passed, lock compared, goals met; same figures as signoff-14; project checks pass"
+release-4,2026-12-24,release bars,3,90844,25.7,0.0,8.3,0,0,31602,"signoff run --release on the signoff-18 build of 3ba71fa, 46 min: SIGNOFF PASS, 29 passed, lock, goals and record included"
+release-5,2026-12-24,release bars,4,126055,25.9,0.0,7.4,0,0,42440,"signoff run --release on the signoff-17 build of 3ba71fa, 61 min beside release-4: SIGNOFF PASS, 29 passed, lock, goals and record included"

@@ -33,6 +33,15 @@ machine, with the tool versions of tools/README.rst.
      - ``dunnock_pwl``
      - 3ba71fa
      - SIGNOFF PASS, 28 passed, lock compared, 4 of 4 goals met; 42 and 52 minutes
+   * - release-4
+     - ``dunnock_pwl``
+     - 3ba71fa
+     - ``signoff run signoff/dunnock_pwl.toml --release -j 4`` on the signoff-18 build: SIGNOFF
+       PASS, 29 passed with lock, goals and record, 46 minutes
+   * - release-5
+     - ``dunnock_pwl4``
+     - 3ba71fa
+     - the same on the signoff-17 build, beside release-4: SIGNOFF PASS, 29 passed, 61 minutes
 
 The last lines of signoff-17 and signoff-18::
 

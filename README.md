@@ -60,8 +60,8 @@ Since release 1.1 only the testbench, the reference model and the interface's no
 core resets have changed. The west_reset run gained long core resets and pairs of resets a few
 edges apart, and core_reset AXI accesses waiting across such pairs (runs/bench-8.rst). Commit
 3ba71fa was signed off again at both levels from a clean checkout, with the same figures and a
-layout picture that is doc/layout.png byte for byte (signoff-17 and signoff-18,
-runs/signoff-15.rst).
+layout picture that is doc/layout.png byte for byte (signoff-17 and signoff-18), and passed the
+release bars on the same builds (release-4 and release-5, runs/signoff-15.rst).
 
 Open points:
 
