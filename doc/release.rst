@@ -17,9 +17,10 @@ changed since release 1.1, so the views handed over stand. Three of the release'
 - **CI time.** ``.ci/run`` passed 56 of 56 steps on the sources of release 1.1 in 905 s on an
   idle machine (ci-6).
 
-Commit 3ba71fa signs off at both levels from a clean checkout, with the release's figures. Its
-derivative's layout picture is doc/layout.png byte for byte (signoff-17 and signoff-18), and passes the release bars on the same builds (release-4 and
-release-5, runs/signoff-15.rst).
+Commit 3ba71fa signs off at both levels from a clean checkout with the release's figures
+(signoff-17 and signoff-18), and passes the release bars on the same builds (release-4 and
+release-5). The derivative's layout picture is doc/layout.png byte for byte
+(runs/signoff-15.rst).
 
 Release 1.1
 -----------
