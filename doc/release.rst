@@ -15,7 +15,7 @@ changed since release 1.1, so the views handed over stand. Three of the release'
   simulation at the two levels (bench-7), and 12.1 s and 19.9 s with the new runs in signoff-18
   and signoff-17. The 48.6 s of signoff-13 was taken beside another sign-off.
 - **CI time.** ``.ci/run`` passed 56 of 56 steps on the sources of release 1.1 in 905 s on an
-  idle machine (ci-6).
+  idle machine (ci-6), and in 1,051 s on the sources of 3ba71fa (ci-7).
 
 Commit 3ba71fa signs off at both levels from a clean checkout with the release's figures
 (signoff-17 and signoff-18), and passes the release bars on the same builds (release-4 and

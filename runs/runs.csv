@@ -50,3 +50,4 @@ signoff-17,2026-12-24,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pw
 signoff-18,2026-12-24,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same checkout of 3ba71fa, 42 min to the verdict: SIGNOFF PASS, 28 passed, lock compared, goals met; same figures as signoff-14; project checks pass"
 release-4,2026-12-24,release bars,3,90844,25.7,0.0,8.3,0,0,31602,"signoff run --release on the signoff-18 build of 3ba71fa, 46 min: SIGNOFF PASS, 29 passed, lock, goals and record included"
 release-5,2026-12-24,release bars,4,126055,25.9,0.0,7.4,0,0,42440,"signoff run --release on the signoff-17 build of 3ba71fa, 61 min beside release-4: SIGNOFF PASS, 29 passed, lock, goals and record included"
+ci-7,2026-12-24,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of b56eb34 (the sources of 3ba71fa) with an empty HOME, the machine otherwise idle: 56 of 56 steps passed on both levels in 1,051 s"

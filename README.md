@@ -83,8 +83,8 @@ Open points:
   resets.
 
 The bench's runs take 12.1 s and 19.9 s of simulation together in signoff-18 and signoff-17,
-within the sign-off's guide of 40 s. CI passed 56 of 56 steps on the sources of release 1.1 in
-905 s on an idle machine (run ci-6).
+within the sign-off's guide of 40 s. CI passed 56 of 56 steps on an idle machine in 905 s on
+the sources of release 1.1 (run ci-6) and in 1,051 s on those of 3ba71fa (run ci-7).
 
 ## Building and testing
 
