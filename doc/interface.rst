@@ -376,60 +376,83 @@ while an access runs. Response latency is not fixed, but a response is presented
 Registers
 ~~~~~~~~~
 
+Release 1.2 adds ``NOT_CONVERGED_COUNT`` and the ``STATUS`` NOT_CONVERGED bits
+to the four-lane block by a functional ECO, at the level ``dunnock_pwl4_eco1``.
+The release levels ``dunnock_pwl`` and ``dunnock_pwl4`` stay as they were in
+release 1.1, so at those levels 0x020 answers SLVERR and ``STATUS`` bits 16 and
+up read 0. The last column gives the first release of each field.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 8 14 46
+   :widths: 11 19 7 12 41 10
 
    * - Offset
      - Name
      - Access
      - Reset value
      - Content
+     - From
    * - 0x000
      - ``ID``
      - RO
      - 0x50574C03
      - 0x50574C00 + ``LANES``
+     - 1.0
    * - 0x004
      - ``CONTROL``
      - RW
      - 0x00000001
      - bit 0 ``START_LOAD``, bit 1 ``CLEAR_COUNTERS``
+     - 1.0
    * - 0x008
      - ``STATUS``
      - RO
      - 0x00000000
-     - bit 0 ``STEP_ACTIVE``, bit 8 + L lane L's result has ERROR
+     - bit 0 ``STEP_ACTIVE``, bit 8 + L lane L's result has ERROR, bit 16 + L
+       lane L's result has NOT_CONVERGED
+     - 1.0, bits 16 + L 1.2
    * - 0x00C
      - ``STEP_COUNT``
      - RO
      - 0x00000000
      - accepted strobes since the core reset, 32 bits, wraps
+     - 1.0
    * - 0x010
      - ``OVERRUN_COUNT``
      - RO
      - 0x00000000
      - ignored strobes
+     - 1.0
    * - 0x014
      - ``DROP_COUNT``
      - RO
      - 0x00000000
      - dropped results
+     - 1.0
    * - 0x018
      - ``STALE_COUNT``
      - RO
      - 0x00000000
      - lane-steps flagged STALE
+     - 1.0
    * - 0x01C
      - ``ERROR_COUNT``
      - RO
      - 0x00000000
      - lane-steps with ERROR
+     - 1.0
+   * - 0x020
+     - ``NOT_CONVERGED_COUNT``
+     - RO
+     - 0x00000000
+     - lane-steps with NOT_CONVERGED
+     - 1.2
    * - 0x040 + 4L
      - ``START_SEGMENT_L``
      - RW
      - 0x00000000
      - start segment of port p in bits 5p+4:5p, for L < ``LANES``
+     - 1.0
 
 Bits that the table does not name read 0 and ignore writes. Register writes
 honour byte strobes, so byte k changes only when ``axi_wstrb[k]`` is 1, and a
@@ -442,20 +465,28 @@ edge s loads the start segments if ``START_LOAD`` is 1 in step cycle 0, and
 ``START_LOAD`` is cleared at edge s + 1. The load copies the ``START_SEGMENT``
 values held in step cycle 0 into all ports of all lanes.
 
-Writing 1 to ``CLEAR_COUNTERS`` clears the four 16-bit counters. It reads 0 and
-does not clear ``STEP_COUNT``.
+Writing 1 to ``CLEAR_COUNTERS`` clears the event counters, which are the four
+of release 1.0 and ``NOT_CONVERGED_COUNT``. It reads 0 and does not clear
+``STEP_COUNT``.
 
-The four event counters are 16 bits wide in bits 15:0 and saturate at 0xFFFF.
-When several lanes give an event at one edge, the counter adds their number.
+The event counters are 16 bits wide in bits 15:0 and saturate at 0xFFFF. When
+several lanes give an event at one edge, the counter adds their number.
 ``OVERRUN_COUNT`` counts each ignored strobe, ``STALE_COUNT`` the lanes flagged
-STALE at edge s, and ``DROP_COUNT`` and ``ERROR_COUNT`` the lanes that drop a
-result or write an ERROR result at edge s + 1140. A counter changes two edges
-after its event, for example at s + 1142 for a drop. ``STEP_COUNT`` changes at
-edge s + 1.
+STALE at edge s, and ``DROP_COUNT``, ``ERROR_COUNT`` and
+``NOT_CONVERGED_COUNT`` the lanes that drop a result, write an ERROR result or
+write a NOT_CONVERGED result at edge s + 1140. A counter changes two edges after
+its event, for example at s + 1142 for a drop. ``STEP_COUNT`` changes at edge
+s + 1. A result is counted by each flag that it carries, so a result that is
+both STALE and NOT_CONVERGED adds one to each of the two counters. A result is
+never both ERROR and NOT_CONVERGED (see Segment loop and flags in the
+specification). A dropped result has already been counted by its flags when it
+was written.
 
 ``STEP_ACTIVE`` is 1 from edge s until edge s + 1150, and stays 1 when the next
 strobe is accepted at that edge. The ERROR bit of lane L is 1 while L's result
-register holds an ERROR result, and changes at edge s + 1140.
+register holds an ERROR result, and the NOT_CONVERGED bit while it holds a
+NOT_CONVERGED result. Both change at edge s + 1140, and a core reset clears
+them.
 
 A write to an RO register, any access to another address below 0x10000, to a
 lane window with L >= ``LANES``, or at 0x10000 + 0x4000 x ``LANES`` or above
@@ -553,6 +584,9 @@ Where requests meet
        AXI port the order is free.
    * - counter change and ``CLEAR_COUNTERS`` at one edge
      - The counter reads 0 and the event is lost.
+   * - AXI read of a counter or of ``STATUS`` near the edge at which it changes
+     - The read returns the value from before or from after that edge. Response
+       latency is not fixed, so the order is free at the AXI port.
    * - AXI access when a core reset begins
      - An access already handed to the core and still unanswered at B gets
        SLVERR. A table write among them is made if it reaches its macro by

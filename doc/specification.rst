@@ -1455,3 +1455,83 @@ The die's bump map must still match the derivative's lattice.
 As in the release, the macro timing and power come from the abstract model
 with a typical view only, and every figure that passes through a macro is an
 estimate. The GDS holds no layout for the macros.
+
+Functional ECO 1
+----------------
+
+The host firmware of the die has to watch the solver's convergence. In release
+1.1 NOT_CONVERGED travels only in the east beats, which go to the next network
+tile, and the register unit counts every other result flag. Release 1.2 adds
+``NOT_CONVERGED_COUNT`` at 0x020 and the ``STATUS`` bits 16 + L, as the
+interface document defines them under Registers, to the four-lane block. The
+derivative's layout is frozen at release 1.1, so the change is made as a
+functional ECO on that layout, and the result is the sign-off level
+``dunnock_pwl4_eco1``. Its module, GDS top cell, LEF macro and Liberty cell keep
+the name ``dunnock_pwl4``. The three-lane release and the derivative stay at
+release 1.1 and are still built from the same checkout.
+
+RTL change
+~~~~~~~~~~
+
+The change is a patch in ``eco/`` that the build applies to a copy of the RTL.
+It follows the ERROR flag, which already has the same timing:
+
+* Each lane's control unit gets a register ``result_not_converged`` on
+  ``clk``. It loads the lane's NOT_CONVERGED flag at ``result_write``, the same
+  edge s + 1140 and the same value that the result register takes, and the
+  core reset clears it, as it clears ``result_error``. The result register
+  itself has no reset, so it can't drive the status bit.
+* The register unit registers the number of lanes that hold the flag in the
+  cycle after ``result_write`` (``not_converged_events``, at s + 1141), as it
+  does for ERROR, and a fifth ``pwl_event_counter`` adds it at s + 1142. The
+  counter is cleared by ``CLEAR_COUNTERS`` and by the core reset.
+* The decode selects word 0x8 (offset 0x020) as a read-only register, so a read
+  returns the count and a write answers SLVERR. ``STATUS`` gains the lane flags
+  in bits 16 + L.
+
+That is 38 new registers at ``LANES`` = 4: four flag registers, three event
+bits, the decode's select flag for word 0x8, and the counter's 30 bits (low 4,
+high 12, the registered increment 12, the all-ones flag and the saturation
+flag). Two existing registers change their
+next-state logic: the decode's ``fault`` flag and the 32-bit read snapshot
+``register_snapshot``, whose multiplexer takes the new count and status bits.
+
+ECO stage
+~~~~~~~~~
+
+The derivative's flow, RTL, testbench, model and scripts are not changed, and
+``make`` rebuilds its routed database as before. The ECO stage starts from that
+database and its final DEF, whose digest must equal release 1.1's
+(381d982c...18c2a from signoff-13 and signoff-17). It runs these steps, each
+ending in a saved database:
+
+#. Synthesis of the patched RTL with the release's synthesis script and cell
+   list. This netlist is the ECO level's synthesized netlist, against which
+   sign-off proves the ECO layout.
+#. Netlist patch. The new registers are those of the patched netlist that the
+   frozen database lacks, and the changed registers are named in the patch's
+   own list. The fan-in cone of each, traced in the patched netlist back to
+   registers, macros and ports, is copied into the database as new cells. The
+   cone's inputs are joined to the nets that the same-named registers drive in
+   the layout, and an input port's cone input to the net behind its port
+   buffer. The old cones of the changed registers are then left without loads,
+   and every gate that drives nothing is removed, repeatedly.
+#. Placement. Fillers are removed, each new cell is put at the mean position of
+   the pins it connects to, and the detailed placer legalizes the new cells
+   with every start cell locked.
+#. Clock and scan. Each new flop takes its scan twin and joins the clock tree
+   on the leaf net of the nearest ungated ``clk`` sink. It is inserted into the
+   chain of the nearest chain flop, right after it, and its scan enable comes
+   from that flop's scan-enable net.
+#. Repair and routing. With the start cells held by ``set_dont_touch``, slew,
+   capacitance, setup (SS) and hold (FF) are repaired, so only new cells are
+   sized and buffers go only on the changed nets. Each net whose pins changed
+   loses its wires, and global routing (incremental) and detailed routing
+   connect them again. Fill, supply connection and the GDS follow.
+
+The sign-off configuration of the ECO level holds a ``[frozen]`` table against
+the frozen DEF. Ports, pins, pin order, outline, placement and the clock tree
+are kept, with the removed gates and the new clock sinks named as exceptions,
+and the power layers M8 and M9 must be unchanged. Its goals bound the cells
+moved (none), added and removed, and the nets routed again, from the patch's
+size estimate.
