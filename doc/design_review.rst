@@ -10,7 +10,14 @@ specification and the interface document carry the fixes below. The plan of the
 four-lane derivative ``dunnock_pwl4`` (specification, Four-lane derivative) was
 reviewed in the same way, from the block requirements and that section alone,
 and D1 to D8 are its findings. V1 was found later, when the reference model was
-checked edge by edge against the interface document.
+checked edge by edge against the interface document. The change of release
+1.2 (interface, Registers, and specification, Functional ECO 1) was reviewed
+before its patch was written, from the block requirements, the interface
+change and the ECO plan, and E1 to E9 are its findings. The cases that gave no
+finding were a counter increment beside ``CLEAR_COUNTERS``, a core reset
+between s + 1137 and s + 1141, a read of 0x020 at the edge it changes, four
+lanes at one edge near saturation, and results that are STALE, ERROR or
+dropped.
 
 The last column names the tests and runs that cover each finding. The
 testbench runs are those of the top-level testbench (``make bench``, one run
@@ -299,3 +306,83 @@ each), and the unit testbenches are in ``tests/unit``.
        of the first to a + 4 of the second. ``make bench-faults`` sees the
        run fail when the west port opens an edge early or late, and when a
        reset at a + 1 of the one before closes it an edge late.
+   * - E1
+     - New clock sinks. The tree was built with clusters of at most 24 sinks,
+       and 448 of the 2,239 leaves are full, among them all five leaves of the
+       error counter. With the nearest-sink rule, 19 of the new counter's
+       flops would land on ``clknet_leaf_613_clk`` (24 to 43 sinks on a BUFx8
+       that the ECO may not size), slowing existing registers that no repair
+       can reach. The nearest ungated sink can also be a macro pin on the
+       early branch, 58.4 ps ahead at SS.
+     - high
+     - Each new flop goes on the nearest leaf that drives only registers of
+       the ``clk`` register tree and has fewer than 24 sinks.
+     - Run eco-1 (leaf loads), make clock-report at SS and FF on the ECO
+       layout.
+   * - E2
+     - Scan chains. The nearest chain flop ignores the clock: 11 of the 463
+       register-unit flops have an ``aclk`` flop nearest (``access_address[17]``
+       is 0.54 um from ``u_axi.request_address[9]`` in chain 16), so a new flop
+       could join the ``aclk`` chain. The plan also wrote no chain list for the
+       ECO level, which the scan shift simulation reads.
+     - medium
+     - Only ``clk`` chain flops are taken, and the stage writes the level's
+       chain list with the new lengths.
+     - make scan-shift and make check-floorplan at the ECO level.
+   * - E3
+     - Dead-gate sweep. "Every gate that drives nothing" matches only physical
+       cells in the frozen netlist (5,936 taps, 47,406 decaps, 55,411 fillers),
+       and the exceptions were to take whatever was removed, so removed taps
+       would pass. The fillers removed for placement were not named at all.
+     - medium
+     - The sweep goes backwards from the old data nets of the changed
+       registers and skips physical cells. Fillers go back at their places and
+       names where no new cell lies, and only the displaced ones are named.
+     - Run eco-1 (removed cells by kind), sign-off frozen and placement.
+   * - E4
+     - Register names. Names carry the type suffix of synthesis, which already
+       differs within one statement (``error_events[0]`` is ``$_DFF_P_``,
+       ``[2]`` is ``$_SDFF_PP0_``). A suffix that changes in the new synthesis
+       makes an existing register look new, and it would be copied while the
+       old one stayed.
+     - medium
+     - Names are matched without the suffix, and the stage stops unless
+       exactly the 38 planned registers are new and none is missing.
+     - Run eco-1 (register match), sign-off equiv.
+   * - E5
+     - Size estimate. The goals were to come from the patch's estimate, and
+       the plan gave none.
+     - medium
+     - The plan gives about 550 cells added and 180 removed from the frozen
+       cones, and the goals come from the resynthesized netlist's counts.
+     - Sign-off goals of ``dunnock_pwl4_eco1``, runs/eco-1.rst.
+   * - E6
+     - Testbench and model. Only the RTL was to be patched, but the release
+       vectors expect SLVERR on a read of 0x020 (run ``axi_errors``) and the
+       model's ``STATUS`` has no bits 16 + L, so the ECO bench would fail or
+       leave the new logic untested.
+     - medium
+     - Model, generator and testbench patches, vectors for the ECO level and
+       a new run ``not_converged``.
+     - Run ``not_converged`` and every run with the ECO vectors.
+   * - E7
+     - The change list named no new lane port and no bus in the generated top.
+     - low
+     - Both are named in the plan and patched in the level's copies.
+     - Sign-off rtl and equiv at the ECO level.
+   * - E8
+     - A write with no strobe bit to an RO register. One rule gave OKAY and
+       another SLVERR, and the RTL answers SLVERR.
+     - low
+     - The interface says that a write to an RO register answers SLVERR
+       whatever its strobes, and OKAY with no strobe applies to RW registers.
+     - Run ``not_converged`` (write to 0x020 with no strobe).
+   * - E9
+     - ``ID``. The table gave 0x50574C03 for every level, and ``dunnock_pwl4``
+       and ``dunnock_pwl4_eco1`` share 0x50574C04, so firmware could not tell
+       release 1.2.
+     - low
+     - The table gives 0x50574C00 + ``LANES``, and the interface says that a
+       read of 0x020 answers OKAY only at release 1.2.
+     - Run ``axi_errors`` at the release levels (SLVERR at 0x020) and
+       ``not_converged`` at the ECO level.

@@ -380,7 +380,9 @@ Release 1.2 adds ``NOT_CONVERGED_COUNT`` and the ``STATUS`` NOT_CONVERGED bits
 to the four-lane block by a functional ECO, at the level ``dunnock_pwl4_eco1``.
 The release levels ``dunnock_pwl`` and ``dunnock_pwl4`` stay as they were in
 release 1.1, so at those levels 0x020 answers SLVERR and ``STATUS`` bits 16 and
-up read 0. The last column gives the first release of each field.
+up read 0. ``ID`` is the same at ``dunnock_pwl4`` and ``dunnock_pwl4_eco1``, so
+firmware tells release 1.2 by a read of 0x020, which answers OKAY only there.
+The last column gives the first release of each field.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +397,8 @@ up read 0. The last column gives the first release of each field.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50574C03
      - 0x50574C00 + ``LANES``
+     - lane count in bits 7:0
      - 1.0
    * - 0x004
      - ``CONTROL``
@@ -456,7 +458,8 @@ up read 0. The last column gives the first release of each field.
 
 Bits that the table does not name read 0 and ignore writes. Register writes
 honour byte strobes, so byte k changes only when ``axi_wstrb[k]`` is 1, and a
-write with no strobe bit set changes nothing and answers OKAY. The reset values
+write to an RW register with no strobe bit set changes nothing and answers
+OKAY. A write to an RO register answers SLVERR whatever its strobes. The reset values
 are those after a core reset, which is the only reset the registers see.
 
 ``START_LOAD`` reads 1 while a start-segment load is pending. Writing 1 requests

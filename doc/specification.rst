@@ -1473,14 +1473,19 @@ release 1.1 and are still built from the same checkout.
 RTL change
 ~~~~~~~~~~
 
-The change is a patch in ``eco/`` that the build applies to a copy of the RTL.
-It follows the ERROR flag, which already has the same timing:
+The change is a set of patches in ``eco/dunnock_pwl4_eco1/`` that the build
+applies to copies of the RTL, the testbench and the model under the level's
+build folder. The RTL follows the ERROR flag, which already has the same
+timing:
 
 * Each lane's control unit gets a register ``result_not_converged`` on
   ``clk``. It loads the lane's NOT_CONVERGED flag at ``result_write``, the same
   edge s + 1140 and the same value that the result register takes, and the
   core reset clears it, as it clears ``result_error``. The result register
-  itself has no reset, so it can't drive the status bit.
+  itself has no reset, so it can't drive the status bit. The lane passes the
+  register out on a new port, and the top (``dunnock_pwl4.sv``, patched in its
+  copy like the units) gathers the lanes' bits into a new bus
+  ``lane_not_converged`` into the register unit.
 * The register unit registers the number of lanes that hold the flag in the
   cycle after ``result_write`` (``not_converged_events``, at s + 1141), as it
   does for ERROR, and a fifth ``pwl_event_counter`` adds it at s + 1142. The
@@ -1496,6 +1501,28 @@ flag). Two existing registers change their
 next-state logic: the decode's ``fault`` flag and the 32-bit read snapshot
 ``register_snapshot``, whose multiplexer takes the new count and status bits.
 
+The model gains the new register and bits, and its generator writes the vectors
+of every run again for the ECO level under ``tests/cases/eco1/lanes4``, because
+``STATUS`` reads and the reads of 0x020 (SLVERR in release 1.1) change. A new
+run ``not_converged`` gives NOT_CONVERGED results in all four lanes at one edge,
+the counter near saturation, ``CLEAR_COUNTERS`` at the edges around an
+increment, results that are STALE as well, dropped NOT_CONVERGED results, core
+resets near the count, and a write to 0x020. The testbench patch points the ECO
+level at those vectors.
+
+Size
+~~~~
+
+The frozen netlist gives the old cones of the two changed registers as 246
+cells (``register_snapshot``) and 94 (``fault``), and about 180 of them feed
+nothing else. The copied cones are somewhat larger than the old ones, since
+the read multiplexer takes one more input, so we expect about 550 cells added
+(the two cones, about 115 for the counter, 17 for the event bits, 40 in the
+lanes and the 38 flops) and about 180 removed. Fillers that the new cells
+displace are removed as well and named in the exceptions. The goals of the ECO
+level are set from the counts of the resynthesized netlist before the first
+ECO run, with a margin for repair buffers.
+
 ECO stage
 ~~~~~~~~~
 
@@ -1508,26 +1535,40 @@ ending in a saved database:
 #. Synthesis of the patched RTL with the release's synthesis script and cell
    list. This netlist is the ECO level's synthesized netlist, against which
    sign-off proves the ECO layout.
-#. Netlist patch. The new registers are those of the patched netlist that the
-   frozen database lacks, and the changed registers are named in the patch's
-   own list. The fan-in cone of each, traced in the patched netlist back to
-   registers, macros and ports, is copied into the database as new cells. The
-   cone's inputs are joined to the nets that the same-named registers drive in
-   the layout, and an input port's cone input to the net behind its port
-   buffer. The old cones of the changed registers are then left without loads,
-   and every gate that drives nothing is removed, repeatedly.
+#. Netlist patch. Registers are matched by name without the type suffix that
+   synthesis appends (``$_DFF_P_``, ``$_SDFF_PP0_`` and so on), because a
+   suffix can change with the logic in front of a register. The new registers
+   are those of the patched netlist that the frozen database lacks, and the
+   stage stops unless they are exactly the 38 planned and no frozen register
+   is missing. The changed registers are named in the patch's own list. The
+   fan-in cone of each, traced in the patched netlist back to registers,
+   macros and ports, is copied into the database as new cells. The cone's
+   inputs are joined to the nets that the same-named registers drive in the
+   layout, and an input port's cone input to the net behind its port buffer.
+   The old cones of the changed registers are then left without loads. The
+   sweep starts from their old data nets and goes backwards, removing each
+   logic gate that no longer drives anything, and never touches a register,
+   macro, tap, filler or decap cell.
 #. Placement. Fillers are removed, each new cell is put at the mean position of
    the pins it connects to, and the detailed placer legalizes the new cells
-   with every start cell locked.
-#. Clock and scan. Each new flop takes its scan twin and joins the clock tree
-   on the leaf net of the nearest ungated ``clk`` sink. It is inserted into the
-   chain of the nearest chain flop, right after it, and its scan enable comes
-   from that flop's scan-enable net.
+   with every start cell locked. The fillers are then put back at their old
+   places and with their old names wherever no new cell lies, and only the gaps
+   left beside new cells get new fill.
+#. Clock and scan. Each new flop takes its scan twin and joins the register
+   tree of ``clk``. The clock tree was built with clusters of at most 24 sinks
+   and many leaves are full, so each new flop goes on the nearest leaf net
+   that drives only registers of the ``clk`` register tree (no macro pin, no
+   clock gate) and has fewer than 24 sinks, one flop at a time. It is inserted
+   into the chain of the nearest ``clk`` chain flop, right after it, never into
+   the ``aclk`` chain, and its scan enable comes from that flop's scan-enable
+   net. The stage writes the level's own chain list with the new lengths.
 #. Repair and routing. With the start cells held by ``set_dont_touch``, slew,
    capacitance, setup (SS) and hold (FF) are repaired, so only new cells are
    sized and buffers go only on the changed nets. Each net whose pins changed
    loses its wires, and global routing (incremental) and detailed routing
-   connect them again. Fill, supply connection and the GDS follow.
+   connect them again, with antenna repair after global routing. Fill, supply
+   connection and the GDS follow. The clock report, the scan shift through
+   every chain and the floorplan check are run again on the ECO layout.
 
 The sign-off configuration of the ECO level holds a ``[frozen]`` table against
 the frozen DEF. Ports, pins, pin order, outline, placement and the clock tree
