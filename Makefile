@@ -1,20 +1,31 @@
 # Dunnock-PWL build
 
-# Level: the release block (three lanes) or its four-lane derivative, each in a build
-# folder of its own so that both can build side by side
+# Level: the release block (three lanes), its four-lane derivative, or the derivative's
+# functional ECO, each in a build folder of its own so that they can build side by side.
+# The ECO level keeps the derivative's module name, and its layout starts from the
+# derivative's routed database (ECO_BASE).
 LEVEL ?= dunnock_pwl
 ifeq ($(LEVEL),dunnock_pwl)
 LANES := 3
 BUILD := build
 DESIGN_JSON := design.json
+TOP := dunnock_pwl
 else ifeq ($(LEVEL),dunnock_pwl4)
 LANES := 4
 BUILD := build/dunnock_pwl4
 DESIGN_JSON := designs/dunnock_pwl4.json
+TOP := dunnock_pwl4
+else ifeq ($(LEVEL),dunnock_pwl4_eco1)
+LANES := 4
+BUILD := build/dunnock_pwl4_eco1
+DESIGN_JSON := designs/dunnock_pwl4_eco1.json
+TOP := dunnock_pwl4
+ECO_BASE := build/dunnock_pwl4
+ECO_BASE_LEVEL := dunnock_pwl4
 else
-$(error LEVEL is $(LEVEL); it must be dunnock_pwl or dunnock_pwl4)
+$(error LEVEL is $(LEVEL); it must be dunnock_pwl, dunnock_pwl4 or dunnock_pwl4_eco1)
 endif
-TOP := $(LEVEL)
+CONFIG := $(LEVEL)
 export LEVEL
 CELLS_DIR := build/cells
 SHELL := /bin/bash
@@ -24,12 +35,13 @@ $(error FLOW_HOME is not set; it must point at the flow scripts that hold platfo
 endif
 
 # RTL files, from the level's design description
+# The ECO level lists the patched copies under its build folder (flow/eco1.mk).
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if not f.startswith("sim/")))')
 ifeq ($(RTL_FILES),)
 $(error $(DESIGN_JSON) gives no RTL files)
 endif
-UNLISTED_RTL := $(filter-out $(RTL_FILES) rtl/dunnock_pwl.sv rtl/dunnock_pwl4.sv,$(wildcard rtl/*.sv))
+UNLISTED_RTL := $(filter-out $(patsubst $(BUILD)/source/%,%,$(RTL_FILES)) rtl/dunnock_pwl.sv rtl/dunnock_pwl4.sv,$(wildcard rtl/*.sv))
 ifneq ($(UNLISTED_RTL),)
 $(warning $(DESIGN_JSON) does not list $(UNLISTED_RTL))
 endif
@@ -121,11 +133,11 @@ check-cells-cases: $(CELL_LISTS)
 
 # Sign-off configuration
 signoff-validate:
-	signoff validate signoff/$(TOP).toml
+	signoff validate signoff/$(CONFIG).toml
 
 signoff-early: $(SYNTH_NETLIST)
 	@test -f $(DESIGN_JSON) || { echo "signoff-early: $(DESIGN_JSON) is not written yet"; exit 1; }
-	signoff run signoff/$(TOP).toml -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early
+	signoff run signoff/$(CONFIG).toml -j 4 --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early
 
 # Layout and tests
 include flow/flow.mk
@@ -152,7 +164,7 @@ check-sources: $(PNR_DIR)/1_pdn.odb
 # SIGNOFF_FLAGS takes --record for a run that goes into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: pnr check-sources
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	signoff run signoff/$(CONFIG).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
 	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths power-corners
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
@@ -196,7 +208,7 @@ scan-enable-report-bad: $(CLOCK_SPEF) $(PNR_DIR)/final.def
 # Workload power of the routed block at TT, SS and FF, from the activity of the last sign-off run
 # The timer of the router has no pin activity command, so this runs in OpenROAD.
 .PHONY: power-corners
-POWER_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
+POWER_ACTIVITY ?= build/signoff/$(CONFIG)/activity/activity.tcl
 power-corners: $(CLOCK_SPEF) $(PNR_DIR)/final.def
 	@test -f $(POWER_ACTIVITY) || { echo "power-corners: $(POWER_ACTIVITY) is missing; run the sign-off first"; exit 1; }
 	@for corner in TT SS FF; do \

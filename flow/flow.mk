@@ -45,8 +45,11 @@ pnr-route: $(PNR_DIR)/4_route.odb
 pnr-eco: $(PNR_DIR)/4_eco.odb
 pnr-final: $(PNR_DIR)/5_final.odb
 pnr-gds: $(PNR_DIR)/final.gds
-pnr-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
+pnr-pictures: $(PNR_DIR)/layout.png $(if $(ECO_BASE),,$(PNR_DIR)/congestion.png)
 
+# Stages of a level built from its netlist. The ECO level takes its database from the
+# derivative's and has stages of its own (flow/eco1.mk).
+ifeq ($(ECO_BASE),)
 # Floorplan
 $(PNR_DIR)/stamps/floorplan: $(NETLIST) $(FUNC_SDC) $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/scan_twins.txt $(FLOW_SETTINGS) flow/floorplan.tcl FORCE
 	$(stamp)
@@ -90,6 +93,10 @@ $(PNR_DIR)/stamps/finish: $(PNR_DIR)/4_eco.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/stamps/finish
 	$(call run_stage,finish)
 $(PNR_DIR)/final.def: $(PNR_DIR)/5_final.odb
+
+else
+include flow/eco1.mk
+endif
 
 # Merged GDS, with the kit's cell layouts
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
