@@ -109,8 +109,12 @@ $(PNR_DIR)/congestion.png: $(PNR_DIR)/4_route.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(PNR_DIR)/4_route.guide $(PNR_DIR)/2_place.def $@
 
 # Floorplan and scan targets of the placed design
-check-floorplan: $(PNR_DIR)/2_place.odb
-	FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/2_place.def LAYOUT_SETTINGS=$(FLOW_SETTINGS) \
+# The ECO level checks its final DEF against the derivative's floorplan (flow/eco1.mk).
+CHECK_FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+CHECK_PLACED_DEF ?= $(PNR_DIR)/2_place.def
+CHECK_PLACED_STAGE ?= $(PNR_DIR)/2_place.odb
+check-floorplan: $(CHECK_PLACED_STAGE)
+	FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) LAYOUT_SETTINGS=$(FLOW_SETTINGS) \
 	  $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 || { grep -v '^\[' $(PNR_DIR)/check_floorplan.log; exit 1; }
 	@grep -v '^\[' $(PNR_DIR)/check_floorplan.log | grep -v '^chain'
 

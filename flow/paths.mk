@@ -2,8 +2,8 @@
 
 PATHS_DIR ?= $(BUILD)/paths
 PATHS_DEF ?= $(PNR_DIR)/final.def
-PATHS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
-PATHS_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+PATHS_SPEF_DIR ?= build/signoff/$(CONFIG)/parasitics
+PATHS_SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
 PATHS_LISTS ?= func_SS_setup func_FF_hold shift_FF_hold
 PATHS_THREADS ?= 4
 PATHS_SHOWN ?= 10

@@ -41,7 +41,7 @@ endef
 
 scan-shift: $(NETSIM_MODELS)
 	$(need_simulator)
-	@tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) -out $(NETSIM_DIR)/scan_shift \
+	@LEVEL=$(TOP) tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) -out $(NETSIM_DIR)/scan_shift \
 	  -models $(NETSIM_MODELS) -simulator "$(NETSIM_COMMAND)" 2>&1 | tee $(NETSIM_DIR)/scan_shift.log; \
 	  exit $${PIPESTATUS[0]}
 
@@ -53,7 +53,7 @@ scan-shift-bad: $(NETSIM_MODELS)
 	sed -f tests/cases/scan_shift/swap_scan_inputs.sed $(SCAN_NETLIST) > $(NETSIM_DIR)/scan_shift_bad/netlist.v
 	@! cmp -s $(SCAN_NETLIST) $(NETSIM_DIR)/scan_shift_bad/netlist.v || { echo "scan-shift-bad: the edit changed nothing"; exit 1; }
 	@log=$(NETSIM_DIR)/scan_shift_bad.log; \
-	  tclsh scripts/scan_shift.tcl $(NETSIM_DIR)/scan_shift_bad/netlist.v $(SCAN_CHAINS) -out $(NETSIM_DIR)/scan_shift_bad \
+	  LEVEL=$(TOP) tclsh scripts/scan_shift.tcl $(NETSIM_DIR)/scan_shift_bad/netlist.v $(SCAN_CHAINS) -out $(NETSIM_DIR)/scan_shift_bad \
 	    -models $(NETSIM_MODELS) -simulator "$(NETSIM_COMMAND)" > $$log 2>&1; status=$$?; \
 	  grep -E "^FAIL|: FAIL|^SCAN SHIFT" $$log; \
 	  [ $$status -eq 1 ] || { echo "scan-shift-bad: ended with $$status, not 1"; exit 1; }; \
