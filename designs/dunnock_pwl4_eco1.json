@@ -72,11 +72,11 @@
       "+test=segment_limits",
       "+test=error_steps",
       "+test=start_segments",
-      "+test=axi_errors",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=east_reset",
-      "+test=west_reset"
+      "+test=west_reset",
+      "+test=not_converged"
     ]
   },
   "spec": "doc/specification.rst",

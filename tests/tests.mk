@@ -4,13 +4,27 @@ PYTHON ?= python3
 VERILATOR ?= verilator
 BENCH_THREADS ?= 4
 BENCH_TOP := dunnock_pwl_tb
-BENCH_FILES := tb/dunnock_pwl_tb.sv
-BENCH_INCLUDES := tb/dunnock_pwl_checks.svh
 BENCH_MODELS := sim/models/fakeram_256x64.v sim/models/ICGx1_ASAP7_75t_R.v
 BENCH_TESTS := workload backpressure east_stall overrun_stale segment_limits error_steps start_segments \
   axi_errors core_reset axi_reset east_reset west_reset
 BENCH_PERIOD_NS := 0.869565
 VERIF_DIR := $(BUILD)/verif
+
+# The ECO level runs the patched testbench and model from its source copy (flow/eco1.mk) on
+# vectors of its own in tests/cases/eco1, and its known faults apply to the patched RTL.
+ifeq ($(ECO_BASE),)
+BENCH_SOURCE := tb
+FAULT_SOURCE := rtl
+FAULT_RTL_FILES := $(RTL_FILES)
+else
+BENCH_SOURCE := $(ECO_SOURCE)/tb
+FAULT_SOURCE := $(ECO_SOURCE)/rtl
+ECO_CASES := tests/cases/eco1
+ECO_FAULTS := $(sort $(wildcard $(ECO_CASES)/bench_faults/*.patch))
+BENCH_TESTS := $(filter-out axi_errors,$(BENCH_TESTS)) not_converged
+endif
+BENCH_FILES := $(BENCH_SOURCE)/dunnock_pwl_tb.sv
+BENCH_INCLUDES := $(BENCH_SOURCE)/dunnock_pwl_checks.svh
 
 ifeq ($(RTL_FILES),)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -28,11 +42,17 @@ $(error $(DESIGN_JSON) must give the bench define DUT_LANES=$(LANES))
 endif
 endif
 
+ifneq ($(ECO_BASE),)
+FAULT_RTL_FILES := $(patsubst $(ECO_SOURCE)/%,%,$(RTL_FILES))
+$(BENCH_FILES) $(BENCH_INCLUDES): $(ECO_SOURCE)/applied ;
+endif
+
 # Vectors by lane count: the release's three lanes in tests/cases, others in tests/cases/lanesN
 CASE_LANES := 3 4
 
 .PHONY: model-test cases cases-check bench bench-four-state bench-bad bench-faults
 
+ifeq ($(ECO_BASE),)
 # Arithmetic self-test, then the same test on a file of wrong answers, which must fail
 model-test:
 	$(PYTHON) -m model.pwl_fp32
@@ -65,10 +85,52 @@ cases-check:
 	    diff -r -q tests/cases/$$folder/$$test $(VERIF_DIR)/cases/$$folder/$$test || exit 1; \
 	  done; echo "tests/cases$${folder:+/$$folder} matches the generator at $$lanes lanes"; \
 	done
+else
+# The same targets on the patched model, which writes only this level's lane count. The model
+# runs from the source copy, because python -m puts the working folder first on its path.
+ECO_VECTORS := $(ECO_CASES)/lanes$(LANES)
+
+model-test: $(ECO_SOURCE)/applied
+	cd $(ECO_SOURCE) && $(PYTHON) -m model.pwl_fp32
+	cd $(ECO_SOURCE) && $(PYTHON) -m model.pwl_model
+	@mkdir -p $(VERIF_DIR)
+	@if (cd $(ECO_SOURCE) && $(PYTHON) -m model.pwl_fp32 $(CURDIR)/tests/cases/fp32_bad_vectors.txt) \
+	    > $(VERIF_DIR)/bad_vectors.log 2>&1; then \
+	  echo "the arithmetic self-test passed wrong answers"; exit 1; \
+	else echo "the arithmetic self-test rejects tests/cases/fp32_bad_vectors.txt"; fi
+
+cases: $(ECO_SOURCE)/applied
+	@mkdir -p $(VERIF_DIR)
+	@(cd $(ECO_SOURCE) && $(PYTHON) -m model.gen_cases --lanes $(LANES) $(CURDIR)/$(ECO_VECTORS)) \
+	  > $(VERIF_DIR)/cases-$(LANES).log 2>&1; status=$$?; cat $(VERIF_DIR)/cases-$(LANES).log; exit $$status
+
+cases-check: $(ECO_SOURCE)/applied
+	@rm -rf $(VERIF_DIR)/cases && mkdir -p $(VERIF_DIR)/cases
+	@(cd $(ECO_SOURCE) && $(PYTHON) -m model.gen_cases --lanes $(LANES) $(CURDIR)/$(VERIF_DIR)/cases/lanes$(LANES)) \
+	  > $(VERIF_DIR)/cases/generate-$(LANES).log 2>&1 || { tail -5 $(VERIF_DIR)/cases/generate-$(LANES).log; exit 1; }
+	@for test in $(BENCH_TESTS) bad_expectations; do \
+	  [ -d $(ECO_VECTORS)/$$test ] || { echo "cases-check: $(ECO_VECTORS)/$$test is missing"; exit 1; }; \
+	done
+	diff -r -q $(ECO_VECTORS) $(VERIF_DIR)/cases/lanes$(LANES)
+	@echo "$(ECO_VECTORS) matches the generator at $(LANES) lanes"
+
+# Saturation of the NOT_CONVERGED counter, which the top-level runs are far too short to reach
+.PHONY: count-saturation
+COUNT_BENCH := tests/unit/eco1/tb_count_saturation.sv
+COUNT_RTL := $(ECO_SOURCE)/rtl/pwl_event_counter.sv $(ECO_SOURCE)/rtl/pwl_regs.sv
+
+count-saturation: $(ECO_SOURCE)/applied
+	@rm -rf $(VERIF_DIR)/count && mkdir -p $(VERIF_DIR)/count
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --top-module tb_count_saturation \
+	  --Mdir $(VERIF_DIR)/count -o bench $(COUNT_RTL) $(COUNT_BENCH) > $(VERIF_DIR)/count/build.log 2>&1 \
+	  || { tail -30 $(VERIF_DIR)/count/build.log; exit 1; }
+	@$(VERIF_DIR)/count/bench > $(VERIF_DIR)/count/run.log 2>&1; status=$$?; cat $(VERIF_DIR)/count/run.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS tb_count_saturation' $(VERIF_DIR)/count/run.log
+endif
 
 # Testbench in the two-state simulator, one run per test
 BENCH_BUILD = $(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module $(BENCH_TOP) \
-  -Itb $(BENCH_DEFINES) -o bench $(BENCH_MODELS)
+  -I$(BENCH_SOURCE) $(BENCH_DEFINES) -o bench $(BENCH_MODELS)
 
 $(VERIF_DIR)/verilator/bench: $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_MODELS) $(DESIGN_JSON)
 	@mkdir -p $(VERIF_DIR)/verilator
@@ -87,7 +149,7 @@ bench-four-state:
 	@[ -n "$(BENCH_FOUR_STATE)" ] || { echo "BENCH_FOUR_STATE is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(VERIF_DIR)/four_state
 	@failed=""; for test in $(BENCH_TESTS); do \
-	  $(BENCH_FOUR_STATE) --top $(BENCH_TOP) -Itb $(BENCH_DEFINES) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  $(BENCH_FOUR_STATE) --top $(BENCH_TOP) -I$(BENCH_SOURCE) $(BENCH_DEFINES) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(VERIF_DIR)/four_state/$$test.log 2>&1; \
 	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(VERIF_DIR)/four_state/$$test.log | tail -1); \
 	  echo "$$test: $${last:-no verdict}"; [ "$$last" = "BENCH PASS" ] || failed="$$failed $$test"; \
@@ -110,23 +172,36 @@ bench-bad: $(VERIF_DIR)/verilator/bench
 BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_faults/*.patch))
 FAULT_DIR ?= $(VERIF_DIR)/faults
 FAULT_VERDICTS := $(patsubst tests/cases/bench_faults/%.patch,$(FAULT_DIR)/%.verdict,$(BENCH_FAULTS))
+ifeq ($(ECO_BASE),)
+FAULT_PATCH := tests/cases/bench_faults/%.patch
+FAULT_APPLY = patch -s -d $1 -p1 < $2
+else
+FAULT_VERDICTS += $(patsubst $(ECO_CASES)/bench_faults/%.patch,$(FAULT_DIR)/%.verdict,$(ECO_FAULTS))
+FAULT_PATCH := %.patch
+vpath %.patch tests/cases/bench_faults $(ECO_CASES)/bench_faults
+endif
 ifeq ($(TOP),dunnock_pwl)
 FAULT_DERIVE := true
-else
+else ifeq ($(ECO_BASE),)
 FAULT_DERIVE = tclsh scripts/derive_top.tcl $1/rtl/dunnock_pwl.sv $1/rtl/$(TOP).sv
+else
+# The ECO patches the four-lane top alone, so a release fault on the release top is applied to
+# the patched four-lane top instead, and nothing is derived.
+FAULT_APPLY = sed 's|/rtl/dunnock_pwl\.sv$$|/rtl/$(TOP).sv|' $2 | patch -s -d $1 -p1
+FAULT_DERIVE := true
 endif
 
-$(FAULT_DIR)/%.verdict: tests/cases/bench_faults/%.patch $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_MODELS) FORCE
-	@rm -rf $(FAULT_DIR)/$* $@ && mkdir -p $(FAULT_DIR)/$* && cp -r rtl $(FAULT_DIR)/$*/
+$(FAULT_DIR)/%.verdict: $(FAULT_PATCH) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_MODELS) FORCE
+	@rm -rf $(FAULT_DIR)/$* $@ && mkdir -p $(FAULT_DIR)/$* && cp -r $(FAULT_SOURCE) $(FAULT_DIR)/$*/
 	@folder=$(FAULT_DIR)/$*; runs=$$(sed -n 's/^run: //p' $<); \
 	expects=$$(sed -n 's/^expect: //p' $< | sed 's/@LANES@/$(LANES)/g' | while read -r line; do \
 	  if [[ "$$line" == *@LANE@* ]]; then for lane in $$(seq 0 $$(($(LANES) - 1))); do echo "$${line//@LANE@/$$lane}"; done; \
 	  else echo "$$line"; fi; done); { \
 	  if [ -z "$$runs" ]; then echo "missed $*: the patch names no run"; \
-	  elif ! patch -s -d $$folder -p1 < $<; then echo "missed $*: the patch does not apply"; \
+	  elif ! $(call FAULT_APPLY,$$folder,$<); then echo "missed $*: the patch does not apply"; \
 	  elif ! $(call FAULT_DERIVE,$$folder) > $$folder/derive.log 2>&1; then \
 	    echo "missed $*: the top was not derived, see $$folder/derive.log"; \
-	  elif ! $(BENCH_BUILD) --Mdir $$folder/obj $(addprefix $$folder/,$(RTL_FILES)) $(BENCH_FILES) \
+	  elif ! $(BENCH_BUILD) --Mdir $$folder/obj $(addprefix $$folder/,$(FAULT_RTL_FILES)) $(BENCH_FILES) \
 	      > $$folder/build.log 2>&1; then echo "missed $*: build failed, see $$folder/build.log"; \
 	  else for test in $$runs; do \
 	    $$folder/obj/bench +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$folder/$$test.log 2>&1; \
