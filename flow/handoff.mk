@@ -20,9 +20,9 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(co
   $(HANDOFF_RUNS:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_STA_RESULTS) \
   $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/top/check.txt
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-sdc-bad handoff-sdc-sta handoff-sdc-sta-bad handoff-lef-bad handoff-gds-bad handoff-top-bad
+.PHONY: handoff handoff-compare handoff-compare-bad handoff-check handoff-check-bad handoff-sdc-bad handoff-sdc-sta handoff-sdc-sta-bad handoff-lef-bad handoff-gds-bad handoff-top-bad
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README handoff-check
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README handoff-check $(if $(ECO_BASE),handoff-compare)
 
 # Constraints for the models
 # Every set_driving_cell line is left out, because the model would count the driver's
@@ -279,3 +279,24 @@ handoff-top-bad: $(HANDOFF_DIR)/$(TOP).lef
 	  { echo "handoff-top-bad: the trial failed without a finding, see $(HANDOFF_TOP)/bad/top.log"; exit 1; }
 	@grep -E '^FAIL top: ' $(HANDOFF_TOP)/bad/top.log | head -2; grep -E '^top: [0-9]+ of' $(HANDOFF_TOP)/bad/top.log
 	@echo "handoff-top-bad: the abstract with covered pins fails, as it must"
+
+# An ECO level's LEF and Liberty against those of its start level
+# The LEF must not change. Liberty arcs that moved by more than half a picosecond are listed.
+HANDOFF_BASE_DIR := $(ECO_BASE)/handoff
+
+handoff-compare: $(HANDOFF_VIEWS)
+	@test -n "$(ECO_BASE)" || { echo "handoff-compare: $(LEVEL) is not an ECO level"; exit 1; }
+	@env -u PNR_DIR -u NETLIST -u LANES -u LEVEL $(MAKE) --no-print-directory LEVEL=$(ECO_BASE_LEVEL) handoff > $(HANDOFF_WORK)/base_handoff.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/base_handoff.log; exit 1; }
+	@$(PYTHON_EXE) scripts/handoff_compare.py $(HANDOFF_DIR) $(HANDOFF_BASE_DIR) $(TOP) > $(HANDOFF_WORK)/compare.txt; \
+	  status=$$?; cat $(HANDOFF_WORK)/compare.txt; exit $$status
+
+handoff-compare-bad: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_WORK)/compare_bad
+	@cp $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_WORK)/compare_bad/
+	@sed -f tests/cases/handoff/moved_pin.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/compare_bad/$(TOP).lef
+	@! cmp -s $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/compare_bad/$(TOP).lef || { echo "handoff-compare-bad: the edit changed nothing"; exit 1; }
+	@if $(PYTHON_EXE) scripts/handoff_compare.py $(HANDOFF_WORK)/compare_bad $(HANDOFF_DIR) $(TOP) > $(HANDOFF_WORK)/compare_bad.txt; then \
+	  echo "handoff-compare-bad: the moved pin passed"; exit 1; fi
+	@grep '^FAIL' $(HANDOFF_WORK)/compare_bad.txt; echo "handoff-compare-bad: the moved pin fails, as it must"
+
