@@ -315,8 +315,12 @@ each), and the unit testbenches are in ``tests/unit``.
        can reach. The nearest ungated sink can also be a macro pin on the
        early branch, 58.4 ps ahead at SS.
      - high
-     - Each new flop goes on the nearest leaf that drives only registers of
-       the ``clk`` register tree and has fewer than 24 sinks.
+     - Each new flop goes on a leaf that drives only registers of the ``clk``
+       register tree. Only 20 of the 458 such leaves have room, and the first
+       layout with the rule put 23 flops on one distant leaf (hold -82 ps), so
+       an old leaf takes at most two new flops, and where the nearest leaf
+       with room is over 10 um further than the nearest leaf, a copy of the
+       nearest leaf's buffer is added on its branch net for the new flops.
      - Run eco-1 (leaf loads), make clock-report at SS and FF on the ECO
        layout.
    * - E2
@@ -337,7 +341,9 @@ each), and the unit testbenches are in ``tests/unit``.
      - medium
      - The sweep goes backwards from the old data nets of the changed
        registers and skips physical cells. Fillers go back at their places and
-       names where no new cell lies, and only the displaced ones are named.
+       names where no new cell lies. Sign-off's placement item skips fillers,
+       so the displaced ones are not named, and the removed gates are listed
+       by name from the stage's own record.
      - Run eco-1 (removed cells by kind), sign-off frozen and placement.
    * - E4
      - Register names. Names carry the type suffix of synthesis, which already

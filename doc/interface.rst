@@ -459,7 +459,10 @@ The last column gives the first release of each field.
 Bits that the table does not name read 0 and ignore writes. Register writes
 honour byte strobes, so byte k changes only when ``axi_wstrb[k]`` is 1, and a
 write to an RW register with no strobe bit set changes nothing and answers
-OKAY. A write to an RO register answers SLVERR whatever its strobes. The reset values
+OKAY. A write to an RO register answers SLVERR whatever its strobes. When the
+target and the register unit are idle, a register write whose request
+completes at edge T takes effect at ``clk`` edge T + 6, counted in ``clk``
+edges. This places the rows on counters and ``CLEAR_COUNTERS`` below. The reset values
 are those after a core reset, which is the only reset the registers see.
 
 ``START_LOAD`` reads 1 while a start-segment load is pending. Writing 1 requests

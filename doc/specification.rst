@@ -1518,10 +1518,14 @@ cells (``register_snapshot``) and 94 (``fault``), and about 180 of them feed
 nothing else. The copied cones are somewhat larger than the old ones, since
 the read multiplexer takes one more input, so we expect about 550 cells added
 (the two cones, about 115 for the counter, 17 for the event bits, 40 in the
-lanes and the 38 flops) and about 180 removed. Fillers that the new cells
-displace are removed as well and named in the exceptions. The goals of the ECO
-level are set from the counts of the resynthesized netlist before the first
-ECO run, with a margin for repair buffers.
+lanes and the 38 flops) and about 180 removed. The resynthesized netlist, read
+before the first ECO run, gave 512 cone cells and the 38 flops, and 184 gates
+of the old cones that feed nothing else. The goals of the ECO level allow
+1,500 cells added (the 550, up to 200 repair buffers and new fill beside the
+new cells), 1,500 removed (the 184 and displaced fill, in case sign-off counts
+it) and 2,500 nets routed again (about 1,300 on new and removed cells, clock
+leaves and chain links, and as many again for neighbours that the router
+moves).
 
 ECO stage
 ~~~~~~~~~
@@ -1551,28 +1555,43 @@ ending in a saved database:
    macro, tap, filler or decap cell.
 #. Placement. Fillers are removed, each new cell is put at the mean position of
    the pins it connects to, and the detailed placer legalizes the new cells
-   with every start cell locked. The fillers are then put back at their old
-   places and with their old names wherever no new cell lies, and only the gaps
-   left beside new cells get new fill.
+   with every start cell locked.
 #. Clock and scan. Each new flop takes its scan twin and joins the register
-   tree of ``clk``. The clock tree was built with clusters of at most 24 sinks
-   and many leaves are full, so each new flop goes on the nearest leaf net
-   that drives only registers of the ``clk`` register tree (no macro pin, no
-   clock gate) and has fewer than 24 sinks, one flop at a time. It is inserted
-   into the chain of the nearest ``clk`` chain flop, right after it, never into
-   the ``aclk`` chain, and its scan enable comes from that flop's scan-enable
-   net. The stage writes the level's own chain list with the new lengths.
-#. Repair and routing. With the start cells held by ``set_dont_touch``, slew,
-   capacitance, setup (SS) and hold (FF) are repaired, so only new cells are
-   sized and buffers go only on the changed nets. Each net whose pins changed
-   loses its wires, and global routing (incremental) and detailed routing
-   connect them again, with antenna repair after global routing. Fill, supply
-   connection and the GDS follow. The clock report, the scan shift through
-   every chain and the floorplan check are run again on the ECO layout.
+   tree of ``clk`` on a leaf that drives only registers (no macro pin, no clock
+   gate). The tree was built with clusters of at most 24 sinks, and only 20 of
+   the 458 ungated register leaves have room, so the nearest leaf with room is
+   often far away. A flop goes on the nearest leaf that has fewer than 24 sinks
+   and has taken fewer than two new flops, if that leaf lies within 10 um of
+   the distance to the nearest register leaf of all. Otherwise the stage adds
+   a copy of the nearest leaf's buffer on the same branch net, which later new
+   flops nearby may join up to 24 sinks, and puts it amid its flops. Each new flop is inserted into the chain of the nearest ``clk`` chain
+   flop, right after it, never into the ``aclk`` chain, and its scan enable
+   comes from that flop's scan-enable net. The stage writes the level's own
+   chain list with the new lengths.
+#. Routing. Each net whose pins changed loses its wires, and global routing
+   (incremental) and detailed routing connect them. Repair follows on the
+   routed wires, because the placement estimate missed the copied cones' wires
+   by up to 180 ps (a path read +25.6 ps on estimates and -157.7 ps once
+   extracted).
+#. Repair. With every start cell held by ``set_dont_touch`` and locked, slew,
+   capacitance and setup are repaired at both corners on extracted wires, so
+   only new cells are sized and new buffers go only on changed nets, and the
+   changed nets are routed again. Hold is then repaired at the fast corner
+   alone, as in the derivative's own hold ECO. Repair can't place a buffer
+   ahead of a held cell's pin, so an end there that still misses gets a buffer
+   of the stage's own.
+#. Finish. The fillers go back at their old places and with their old names
+   wherever no new cell lies, and only the gaps beside new cells get new fill.
+   Supplies are connected, placement and router DRC are checked, antennas are
+   checked (the kit's technology LEF has no antenna rule and no diode cell),
+   and the stage writes the final database, DEF, netlist, chain list and a
+   summary of cells added, removed, resized and moved and nets routed again.
+   The GDS and the picture follow as at the other levels.
 
 The sign-off configuration of the ECO level holds a ``[frozen]`` table against
 the frozen DEF. Ports, pins, pin order, outline, placement and the clock tree
 are kept, with the removed gates and the new clock sinks named as exceptions,
-and the power layers M8 and M9 must be unchanged. Its goals bound the cells
-moved (none), added and removed, and the nets routed again, from the patch's
-size estimate.
+and the power layers M8 and M9 must be unchanged. Sign-off's placement item
+skips filler cells, so the fillers that new cells displace are not named. Its
+goals bound the cells moved and resized (none), added and removed, and the
+nets routed again, from the patch's size estimate.
