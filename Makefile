@@ -167,7 +167,8 @@ check-sources: $(SOURCES_PNR_DIR)/1_pdn.odb
 SIGNOFF_FLAGS ?=
 signoff: pnr check-sources $(if $(ECO_BASE),check-eco-frozen)
 	signoff run signoff/$(CONFIG).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
-	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths power-corners
+	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths power-corners \
+	  $(if $(ECO_BASE),register-reset-sim)
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
 # Every level, the ECO included, one whole sign-off at a time, since each takes most of the memory

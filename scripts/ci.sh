@@ -90,7 +90,7 @@ views_stream() {
 }
 
 # Four-lane derivative: its function checks after the known faults, and its flow beside that of
-# the release level, each in its own build folder
+# the release level, each in its own build folder, followed by the flow of its ECO level
 derivative_function_group() {
   step d-top          make check-derived-top
   step d-function     signoff run signoff/dunnock_pwl4.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff-function4
@@ -112,6 +112,34 @@ derivative_implementation_group() {
   step d-cells-final  make LEVEL=dunnock_pwl4 check-cells NETLIST=build/dunnock_pwl4/pnr/final.v
   step d-scan-shift   make LEVEL=dunnock_pwl4 scan-shift
   step d-reset-sim    make LEVEL=dunnock_pwl4 reset-sim
+
+  # The ECO level starts from the derivative's routed database, so its flow follows here.
+  step e-synthesis    make LEVEL=dunnock_pwl4_eco1 synth
+  step e-cells        make LEVEL=dunnock_pwl4_eco1 check-cells
+  step e-equiv        make LEVEL=dunnock_pwl4_eco1 equiv
+  step e-early        make LEVEL=dunnock_pwl4_eco1 signoff-early
+  step e-layout       make LEVEL=dunnock_pwl4_eco1 pnr
+  step e-frozen       make LEVEL=dunnock_pwl4_eco1 check-eco-frozen
+  step e-floorplan    make LEVEL=dunnock_pwl4_eco1 check-floorplan
+  step e-sources      make LEVEL=dunnock_pwl4_eco1 check-sources
+  step e-route        make LEVEL=dunnock_pwl4_eco1 check-route
+  step e-equiv-final  make LEVEL=dunnock_pwl4_eco1 equiv EQUIV_NETLIST=build/dunnock_pwl4_eco1/pnr/final.v EQUIV_DIR=build/dunnock_pwl4_eco1/equiv-final
+  step e-cells-final  make LEVEL=dunnock_pwl4_eco1 check-cells NETLIST=build/dunnock_pwl4_eco1/pnr/final.v
+  step e-scan-shift   make LEVEL=dunnock_pwl4_eco1 scan-shift
+  step e-reset-sim    make LEVEL=dunnock_pwl4_eco1 reset-sim
+  step e-registers    make LEVEL=dunnock_pwl4_eco1 register-reset-sim
+  step e-registers-bad make LEVEL=dunnock_pwl4_eco1 register-reset-sim-bad
+}
+
+# ECO level: its function checks on the patched RTL, bench and model, and its own known fault
+eco_function_group() {
+  step e-model        make LEVEL=dunnock_pwl4_eco1 model-test
+  step e-cases        make LEVEL=dunnock_pwl4_eco1 cases-check
+  step e-function     signoff run signoff/dunnock_pwl4_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff-function-eco1
+  step e-bench        make LEVEL=dunnock_pwl4_eco1 bench
+  step e-bench-bad    make LEVEL=dunnock_pwl4_eco1 bench-bad
+  step e-saturation   make LEVEL=dunnock_pwl4_eco1 count-saturation
+  step e-fault        make LEVEL=dunnock_pwl4_eco1 bench-faults FAULT_VERDICTS=build/dunnock_pwl4_eco1/verif/faults/one_lane_count.verdict
 }
 
 # The groups share no build folder, so they run side by side to keep CI near half an hour.
@@ -132,11 +160,13 @@ faults_pid=$!
 ( results="$log_dir/results.derivative_implementation"
   derivative_implementation_group > "$log_dir/derivative_implementation_group.txt" 2>&1 ) &
 derivative_pid=$!
+( results="$log_dir/results.eco_function"; eco_function_group > "$log_dir/eco_function_group.txt" 2>&1 ) &
+eco_pid=$!
 results="$log_dir/results.implementation"
 implementation_group
-wait "$function_pid" "$faults_pid" "$derivative_pid"
+wait "$function_pid" "$faults_pid" "$derivative_pid" "$eco_pid"
 cat "$log_dir/function_group.txt" "$log_dir/faults_group.txt" "$log_dir/derivative_function_group.txt" \
-  "$log_dir/derivative_implementation_group.txt"
+  "$log_dir/derivative_implementation_group.txt" "$log_dir/eco_function_group.txt"
 
 passed=$(cat "$log_dir"/results.* | grep -c '^pass ')
 failed=$(cat "$log_dir"/results.* | grep -c '^FAIL ')

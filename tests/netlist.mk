@@ -82,3 +82,30 @@ reset-sim-bad: $(NETSIM_MODELS)
 	  [ $$status -eq 1 ] || { echo "reset-sim-bad: ended with $$status, not 1"; exit 1; }; \
 	  grep -q "^output west_ready FAIL" $$log || { echo "reset-sim-bad: west_ready was not reported unknown"; exit 1; }; \
 	  echo "reset-sim-bad: the netlist with a cut synchronizer fails, as it must"
+
+# Registers after reset (ECO level)
+# From an all-X start and both resets, reads of STATUS, ERROR_COUNT and NOT_CONVERGED_COUNT must
+# return known zeros with OKAY. The bad case feeds an unknown value into the new counter.
+.PHONY: register-reset-sim register-reset-sim-bad
+REGISTER_BENCH := tests/netlist/eco1_register_reset_tb.sv
+
+define register_reset_run
+$(NETSIM_COMMAND) --top eco1_register_reset_tb -f $(NETSIM_MODELS) $1 $(REGISTER_BENCH) > $2 2>&1; \
+  grep -E '^(register|resets)' $2; grep -q '^BENCH PASS' $2
+endef
+
+register-reset-sim: $(NETSIM_MODELS)
+	$(need_simulator)
+	@mkdir -p $(NETSIM_DIR)/register_reset
+	@if $(call register_reset_run,$(RESET_NETLIST),$(NETSIM_DIR)/register_reset/simulation.log); then \
+	  echo "REGISTER RESET PASS: $(RESET_NETLIST)"; \
+	else echo "REGISTER RESET FAIL: see $(NETSIM_DIR)/register_reset/simulation.log"; exit 1; fi
+
+register-reset-sim-bad: $(NETSIM_MODELS)
+	$(need_simulator)
+	@mkdir -p $(NETSIM_DIR)/register_reset_bad
+	sed -f tests/cases/reset_sim/eco1_unreset_count.sed $(RESET_NETLIST) > $(NETSIM_DIR)/register_reset_bad/netlist.v
+	@! cmp -s $(RESET_NETLIST) $(NETSIM_DIR)/register_reset_bad/netlist.v || { echo "register-reset-sim-bad: the edit changed nothing"; exit 1; }
+	@if $(call register_reset_run,$(NETSIM_DIR)/register_reset_bad/netlist.v,$(NETSIM_DIR)/register_reset_bad/simulation.log); then \
+	  echo "register-reset-sim-bad: the unknown counter bit passed"; exit 1; \
+	else echo "register-reset-sim-bad: the unknown counter bit fails, as it must"; fi
