@@ -1,4 +1,6 @@
 # Hand-off views of each level
+# The scripts take the module name from LEVEL, which at the ECO level is not the module's, so
+# each session here is given LEVEL=$(TOP).
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -39,7 +41,7 @@ $(VIEW_SDC): $(FUNC_SDC) flow/handoff.mk
 $(HANDOFF_WORK)/routed.spef: $(PNR_DIR)/final.def flow/handoff_spef.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "hand-off views: parasitics"
-	@HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) \
+	@HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS) LEVEL=$(TOP) $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) \
 	  -exit flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -30 $(HANDOFF_WORK)/spef.log; exit 1; }
 
 # The kit has one set of extraction rules, so both corners get the same parasitics.
@@ -51,7 +53,7 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/routed.spef
 # never share the memory, also under make -j.
 handoff_session = @mkdir -p $(HANDOFF_WORK); echo "hand-off views: $(1) corner"; \
   VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_SDC) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS) \
-  $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+  LEVEL=$(TOP) $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
   || { tail -30 $(HANDOFF_WORK)/$(1).log; exit 1; }; grep '^handoff ' $(HANDOFF_WORK)/$(1).log
 
 HANDOFF_SESSION_INPUTS := $(PNR_DIR)/5_final.odb $(HANDOFF_WORK)/routed.spef $(VIEW_SDC) flow/handoff.tcl $(FLOW_SETTINGS)
@@ -70,7 +72,7 @@ $(HANDOFF_DIR)/$(TOP)_fast.lib $(HANDOFF_WORK)/flat_fast.txt &: $(HANDOFF_SESSIO
 # run side by side, one thread each, once both model sessions have ended.
 STA ?= sta
 handoff_sta = HANDOFF_MODE=$(firstword $(subst _, ,$(1))) VIEW_CORNER=$(lastword $(subst _, ,$(1))) \
-  HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=1 $(STA) -no_splash -exit
+  HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=1 LEVEL=$(TOP) $(STA) -no_splash -exit
 
 $(HANDOFF_SDCS) $(HANDOFF_STA_OWN) &: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef) \
   $(HANDOFF_MODES:%=constraints/%.sdc) scripts/handoff_sdc.tcl $(FLOW_SETTINGS) | $(HANDOFF_DIR)/$(TOP)_fast.lib
@@ -131,7 +133,7 @@ handoff-sdc-sta-bad: $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_WORK)/sta_own_func_s
 # compared there with that timer's reading of the block's own constraints, and every gap
 # must lie within 0.05 ps of the range that the two timers' reference arrivals give.
 handoff_router_check = HANDOFF_MODE=$(1) VIEW_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS) \
-  $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc_check.tcl
+  LEVEL=$(TOP) $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc_check.tcl
 
 define handoff_sdc_rules
 $(HANDOFF_WORK)/router_own_$(1)_$(2).txt: constraints/$(1).sdc scripts/handoff_sdc_check.tcl \
@@ -190,7 +192,7 @@ $(HANDOFF_DIR)/README: $(HANDOFF_VIEWS) flow/handoff.mk
 # more than HANDOFF_PESSIMISM_PS below it.
 handoff_check = VIEW_CORNER=$(1) MODEL_LIB=$(2) FLAT_FIGURES=$(3) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
   TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) PESSIMISM_PS=$(HANDOFF_PESSIMISM_PS) PNR_THREADS=$(HANDOFF_THREADS) CHECK_NAME=$(4) \
-  $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl
+  LEVEL=$(TOP) $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl
 
 $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/flat_%.txt \
   flow/handoff_check.tcl
@@ -260,7 +262,7 @@ handoff-gds-bad: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(PNR_DIR)/
 HANDOFF_TOP := $(HANDOFF_WORK)/top
 
 handoff_top = BLOCK_LEF=$(1) TOP_WORK=$(2) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS) \
-  $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_top.tcl
+  LEVEL=$(TOP) $(PNR) -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_top.tcl
 
 $(HANDOFF_TOP)/check.txt: $(HANDOFF_DIR)/$(TOP).lef flow/handoff_top.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(HANDOFF_TOP)

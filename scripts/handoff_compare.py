@@ -45,6 +45,12 @@ def compare_lef(new_path, old_path):
 
 
 # Liberty: pin name, then each timing group's related pin, type and condition, then its tables
+# A table's grid comes from its template. The model writer picks each arc's load points from
+# one fixed list, so two tables of one arc are compared at the grid points that they share.
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", text)]
+
 
 def read_liberty(path):
     try:
@@ -52,6 +58,12 @@ def read_liberty(path):
             text = lib.read()
     except OSError as error:
         fail(f"can't read {path}: {error}")
+    templates = {"scalar": ([0.0], [0.0])}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, flags=re.S):
+        index_1 = re.search(r'index_1\("([^"]*)"\)', body)
+        index_2 = re.search(r'index_2\("([^"]*)"\)', body)
+        templates[name] = (numbers(index_1.group(1)) if index_1 else [0.0],
+                           numbers(index_2.group(1)) if index_2 else [0.0])
     arcs = {}
     pin = None
     group = None
@@ -77,17 +89,29 @@ def read_liberty(path):
                              r"\((\w+)\)\s*\{", words)
             if match:
                 table = match.group(1)
+                if match.group(2) not in templates:
+                    fail(f"{path}: table {table} of {pin} names an unknown template {match.group(2)}")
+                grid = templates[match.group(2)]
                 values = []
                 continue
             if table is not None:
-                if words.startswith("values("):
-                    values = []
-                values += [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", words.replace("values", ""))]
+                if words.startswith("index_1("):
+                    grid = (numbers(words[8:]), grid[1])
+                    continue
+                if words.startswith("index_2("):
+                    grid = (grid[0], numbers(words[8:]))
+                    continue
+                values += numbers(words.replace("values", ""))
                 if words.endswith("}"):
                     key = (pin, group["related_pin"], group["timing_type"], group["sdf_cond"] != "", table)
                     if key in arcs:
                         key = key + (count,)
-                    arcs[key] = values
+                    rows, columns = grid
+                    if len(values) != len(rows) * len(columns):
+                        fail(f"{path}: table {table} of {pin} has {len(values)} values on a "
+                             f"{len(rows)} x {len(columns)} grid")
+                    arcs[key] = {(row, column): values[i * len(columns) + j]
+                                 for i, row in enumerate(rows) for j, column in enumerate(columns)}
                     table = None
                 continue
     if not arcs:
@@ -104,10 +128,11 @@ def compare_liberty(new_path, old_path, threshold):
         fail(f"{new_path} and {old_path} have different arcs (new only {only_new}, old only {only_old})")
     moved = []
     largest = 0.0
-    for key, values in new.items():
-        if len(values) != len(old[key]):
-            fail(f"table {key} has {len(values)} values in {new_path} and {len(old[key])} in {old_path}")
-        change = max((abs(a - b) for a, b in zip(values, old[key])), default=0.0)
+    for key, table in new.items():
+        shared = set(table) & set(old[key])
+        if not shared:
+            fail(f"table {key} shares no grid point in {new_path} and {old_path}")
+        change = max(abs(table[point] - old[key][point]) for point in shared)
         largest = max(largest, change)
         if change > threshold:
             moved.append((change, key))
