@@ -382,7 +382,10 @@ each), and the unit testbenches are in ``tests/unit``.
      - low
      - The interface says that a write to an RO register answers SLVERR
        whatever its strobes, and OKAY with no strobe applies to RW registers.
-     - Run ``not_converged`` (write to 0x020 with no strobe).
+     - Not run: run ``not_converged`` writes 0x020 with all strobes and with
+       two, but no run writes an RO register with none. The decode sets the
+       fault from the write and the address alone (``pwl_regs.sv``), which
+       rests on reading the RTL.
    * - E9
      - ``ID``. The table gave 0x50574C03 for every level, and ``dunnock_pwl4``
        and ``dunnock_pwl4_eco1`` share 0x50574C04, so firmware could not tell

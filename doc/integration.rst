@@ -613,3 +613,120 @@ As for the release, the macros are counted at their model's figure (103.0 mW
 for 32) plus the 5 mW each of the sign-off configuration at every corner, and
 glitch power is left out.
 
+
+Release 1.2
+-----------
+
+The die should take ``dunnock_pwl4_eco1``, the four-lane block with functional ECO 1
+(specification, Functional ECO 1). Its module, GDS top cell, LEF macro and Liberty cell
+keep the name ``dunnock_pwl4``, so it replaces the derivative in place. ``make
+LEVEL=dunnock_pwl4_eco1 handoff`` writes its views into
+``build/dunnock_pwl4_eco1/handoff/`` with the checks above, and compares its LEF and
+Liberty with the derivative's (run handoff-7). Everything not listed here is as for the
+derivative.
+
+What changes for the die
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Registers.** ``NOT_CONVERGED_COUNT`` at 0x020 and the ``STATUS`` NOT_CONVERGED bits
+  16 + L (interface, Registers). ``ID`` is unchanged, and firmware tells release 1.2 by a
+  read of 0x020, which answers SLVERR at release 1.1.
+* **LEF.** Identical to the derivative's line for line, its header comment aside, so the
+  die's floorplan, pin access and power connection stand.
+* **Views to replace.** The GDS, both Liberty models, both SPEF files, the netlist and the
+  four standalone SDCs. The cell-list script and its list are unchanged.
+* **Scan.** The 38 new flops joined chains 13 and 14, which now hold 1,579 and 1,615
+  flops, so a pattern loads in 1,615 shift cycles (16.2 us at 100 MHz). The ports and the
+  other chains are unchanged.
+* **Power.** The workload power at TT is 295.8 mW against 295.7 mW, an estimate as before.
+  The grid and its feed points are the derivative's.
+
+Liberty arcs that moved
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/handoff_compare.py`` compares each table of the two models at the grid points
+that both share. At SS 1,015 of 3,676 tables on 255 pins moved by more than 0.5 ps, and at
+FF 79 tables on 24 pins. The largest changes by port group (run handoff-7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Pins
+     - Arc
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - longest clock tree path
+     - +14.5
+     - +1.9
+   * - ``clk``
+     - minimum pulse width
+     - +0.6
+     - +11.1
+   * - ``east_data`` (worst ``[144]``)
+     - clock to output
+     - +13.5
+     - +6.0
+   * - ``east_valid``
+     - clock to output
+     - +11.4
+     - +6.3
+   * - ``east_ready``
+     - hold, setup
+     - +9.4, +3.1
+     - +4.4, +1.7
+   * - ``aclk``
+     - minimum period
+     - +6.2
+     - +2.6
+   * - ``scan_out`` (worst ``[13]``)
+     - clock to output
+     - +4.0
+     - +2.7
+   * - ``west_strobe``, ``west_ready``
+     - setup, clock to output
+     - +1.3
+     - +0.8
+   * - every other input and output
+     - all
+     - under 0.2
+     - under 0.1
+
+The longest clock path grew because new flops hang on two leaf buffers that the ECO
+added (runs/eco-1.rst). The east outputs moved although their cells and wires are the
+derivative's: the extraction gives their nets and the east register's clock branch up to
+1.2 fF more coupling to wires that the ECO routed beside them. At SS the output of
+``beat_register[144]`` carries 10.8 fF against 9.6 fF, and its arrival at ``east_data[144]``
+moves from 615.1 to 626.1 ps in the router's timer. Sign-off timed the block's own port budgets on the ECO
+layout and passed them (run signoff-19), so the east budget of 390 ps still holds inside
+the block. A die that was timed with the derivative's views must be timed again with
+these. Later east outputs take up to 13.5 ps of the channel's setup at SS and give its
+hold up to 6.0 ps more at FF.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock pins reached
+     - SS insertion (ps)
+     - FF insertion (ps)
+     - Skew SS / FF (ps)
+   * - ``clk``, 25,284 registers
+     - 348.5 to 390.5
+     - 206.3 to 230.1
+     - 42.0 / 23.8
+   * - ``aclk``, 175 registers
+     - 364.4 to 368.7
+     - 211.5 to 215.0
+     - 4.3 / 3.5
+   * - ``clk``, 32 table macros
+     - 298.2 to 313.5
+     - 185.4 to 195.5
+     - 15.3 / 10.1
+
+The worst register pair between the two clocks differs by 6.7 ps at SS and 6.3 ps at FF,
+within the 30 ps allowance (make clock-report, signoff-19).

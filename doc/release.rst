@@ -1,6 +1,93 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the four-lane block with functional ECO 1, the level
+``dunnock_pwl4_eco1``. The ECO adds ``NOT_CONVERGED_COUNT`` at 0x020 and the ``STATUS``
+bits 16 + L (interface, Registers) to the frozen layout of release 1.1's derivative, so
+that the die's firmware can watch the solver's convergence. The three-lane release and
+the derivative stay at release 1.1 and are built from the same checkout. All three
+levels were signed off from one clean checkout of commit 2b6e7b7 with an empty build
+folder and the locked limits in reach, with ``make LEVEL=NAME signoff
+SIGNOFF_FLAGS=--record``. The ECO level then passed the release bars with ``signoff run
+signoff/dunnock_pwl4_eco1.toml --release`` on the same build, and ``make
+LEVEL=dunnock_pwl4_eco1 handoff`` wrote and checked its views in the same clone, moved to
+commit f29ce16, which differs from 2b6e7b7 only in the hand-off rules (the module name given
+to each session), the hand-off comparison and two READMEs. runs/signoff-19.rst gives the
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - ``dunnock_pwl``
+     - ``dunnock_pwl4``
+     - ``dunnock_pwl4_eco1``
+   * - Release
+     - 1.1, unchanged
+     - 1.1, unchanged
+     - 1.2
+   * - Layout
+     - release 1.1's (final DEF sha256 7a74c0b3...)
+     - release 1.1's (final DEF sha256 381d982c...)
+     - the derivative's with 552 cells added and 180 removed, none moved or resized
+   * - Sign-off
+     - SIGNOFF PASS, 28 passed (signoff-20, 46 minutes for the whole make)
+     - SIGNOFF PASS, 28 passed, lock and goals met, die area included (signoff-21, 66 minutes for the whole make)
+     - SIGNOFF PASS, 29 passed, frozen table and 9 of 9 goals met (signoff-19, 66 minutes for the whole make)
+   * - Release bars
+     - not run again (release-4 on 3ba71fa)
+     - not run again (release-5 on 3ba71fa)
+     - SIGNOFF PASS under ``--release``, 30 passed, lock, goals and record included (release-6, 64 minutes)
+   * - Hand-off views
+     - not written again (handoff-6)
+     - not written again (handoff-6)
+     - written and checked by ``make LEVEL=dunnock_pwl4_eco1 handoff``, OpenSTA comparison included, 678 of 678 pins reached at the top, LEF identical to the derivative's (handoff-7, 509 s)
+
+What changed
+~~~~~~~~~~~~
+
+- The register map: ``NOT_CONVERGED_COUNT`` (RO, reset 0, the rules of the four event
+  counters) and ``STATUS`` bits 16 + L, at the ECO level only. The interface says which
+  release each field exists from, how firmware tells release 1.2 (0x020 answers OKAY only
+  there), that a write to an RO register answers SLVERR whatever its strobes, and at which
+  edge a register write acts.
+- The ECO as the requirements define it: patches in ``eco/dunnock_pwl4_eco1`` applied to
+  copies of the RTL, testbench and model, and a scripted stage on the derivative's routed
+  database (specification, Functional ECO 1; runs/eco-1.rst). The derivative's flow and
+  sources did not change, and the clean checkout rebuilt its final DEF byte for byte
+  (381d982c...18c2a).
+- The design review of the change (E1 to E9 in doc/design_review.rst), run before the patch
+  was written.
+- The ECO level's testbench run ``not_converged``, its vectors, a unit bench for the counter's
+  saturation and the known fault ``one_lane_count`` (runs/bench-9.rst), and a four-state
+  read of ``STATUS`` and the counters after reset on the routed netlist
+  (``make register-reset-sim``).
+- CI runs the ECO level's function checks and its flow through detailed routing
+  (ci-8: 78 of 78 steps in 1,598 s, beside the hand-off and the end of the release bars).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- **SRAM model**, **east order**, **power at SS and FF**, **SDCs in the router's timer** and
+  the surviving mutants ``pwl_lu_solver.sv:366`` and ``:477``, as for release 1.1 below.
+- **Clock skew.** The new flops raised the ``clk`` register skew at SS from 27.6 to
+  42.0 ps, within the project's 43.5 ps bound. The latest sinks are new flops on the two
+  leaf buffers that the ECO added.
+- **Liberty moved.** The ECO's views differ from the derivative's by up to 14.5 ps at SS
+  (the tree's longest path) and 13.5 ps on the east outputs' clock-to-output arcs, where no
+  ECO cell lies: wires that the ECO routed beside the east register's nets add up to
+  1.2 fF of coupling. The die must time the block again with the new views. The LEF is
+  unchanged.
+- **Runs.** Run ``not_converged`` takes the place of ``axi_errors`` at the ECO level,
+  because sign-off takes twelve runs. No case saturates the new counter from 0xFFFD or
+  0xFFFE with four lanes at once, and no run writes an RO register with no strobe bit. The ECO bench takes 23.6 s of simulation, close to its
+  30 s guide.
+- **Margins** stay thin: setup +25.9 ps at SS and hold +7.4 ps at FF, the derivative's.
+
 After release 1.1
 -----------------
 

@@ -51,3 +51,11 @@ signoff-18,2026-12-24,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl
 release-4,2026-12-24,release bars,3,90844,25.7,0.0,8.3,0,0,31602,"signoff run --release on the signoff-18 build of 3ba71fa, 46 min: SIGNOFF PASS, 29 passed, lock, goals and record included"
 release-5,2026-12-24,release bars,4,126055,25.9,0.0,7.4,0,0,42440,"signoff run --release on the signoff-17 build of 3ba71fa, 61 min beside release-4: SIGNOFF PASS, 29 passed, lock, goals and record included"
 ci-7,2026-12-24,CI,3 and 4,,,,,,,,".ci/run on a fresh clone of b56eb34 (the sources of 3ba71fa) with an empty HOME, the machine otherwise idle: 56 of 56 steps passed on both levels in 1,051 s"
+eco-1,2026-12-24,functional ECO,4,126427,25.9,0.0,7.4,0,0,42477,"ECO 1 on the derivative's routed database (final DEF 381d982c...): 38 new and 33 changed registers, 512 cone cells; five rounds, the last with routing before repair and two added leaf buffers; 552 cells added, 180 removed, none moved or resized; flow setup at SS 19.3 ps before and after; sign-off slack, frozen, electrical and clocks passed in the working tree"
+bench-9,2026-12-24,testbench,4,,,,,,,,"dunnock_pwl4_eco1: 12 of 12 runs with not_converged in place of axi_errors, 22 of 22 known faults caught, saturation unit bench passes, function checks of sign-off pass (lines 99.4%, branches 98.1%, mutants 100% and 90%)"
+signoff-19,2026-12-24,whole sign-off,4,126427,25.9,0.0,7.4,0,0,42477,"dunnock_pwl4_eco1 on a clean checkout of 2b6e7b7, 66 min for the whole make beside signoff-20: SIGNOFF PASS, 29 passed, lock compared, frozen table and 9 of 9 goals met; start DEF rebuilt byte for byte; project checks pass, clk skew at SS 42.0 ps"
+signoff-20,2026-12-24,whole sign-off,3,90844,25.7,0.0,8.3,0,0,31602,"dunnock_pwl on the same checkout, 46 min for the whole make: SIGNOFF PASS, 28 passed, lock compared, goals met; release 1.1's DEF byte for byte; project checks pass"
+signoff-21,2026-12-24,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pwl4 on the same checkout, 66 min for the whole make beside release-6: SIGNOFF PASS, 28 passed, lock compared, goals met; release 1.1's DEF byte for byte; project checks pass"
+release-6,2026-12-24,release bars,4,126427,25.9,0.0,7.4,0,0,42477,"signoff run --release on the signoff-19 build of 2b6e7b7, 64 min: SIGNOFF PASS, 30 passed, lock, goals and record included"
+handoff-7,2026-12-24,hand-off views,4,126427,,,,0,0,,"make LEVEL=dunnock_pwl4_eco1 handoff on the signoff-19 build, clone at f29ce16, 509 s: every check passed, 678 of 678 pins reached at the top, LEF as the derivative's, Liberty moved by up to 14.5 ps at SS"
+ci-8,2026-12-24,CI,"3, 4 and ECO",,,,,,,,".ci/run on a fresh clone of 6f18ed8 with an empty HOME, beside handoff-7 and the end of release-6 and signoff-21: 78 of 78 steps passed in 1,598 s, the ECO flow through detailed routing included (e-layout 228 s)"

@@ -35,3 +35,21 @@ dunnock_pwl4,setup_slack_ns,0.025905
 dunnock_pwl4,synth_cells,101201
 dunnock_pwl4,timed_endpoints,107532
 dunnock_pwl4,wire_length_um,1.12654e+06
+dunnock_pwl4_eco1,bench_latency_max,1150
+dunnock_pwl4_eco1,bench_latency_min,1150
+dunnock_pwl4_eco1,bench_power_from_ns,14209
+dunnock_pwl4_eco1,bench_power_to_ns,50230
+dunnock_pwl4_eco1,bench_step_cycles,1150
+dunnock_pwl4_eco1,cell_area_um2,20005.4
+dunnock_pwl4_eco1,core_area_um2,61241.6
+dunnock_pwl4_eco1,die_area_um2,62337.7
+dunnock_pwl4_eco1,excepted_endpoints,8
+dunnock_pwl4_eco1,exceptions,7
+dunnock_pwl4_eco1,hold_slack_ns,0.007388
+dunnock_pwl4_eco1,max_delays_ns,12.6087
+dunnock_pwl4_eco1,period_ns,0.869565
+dunnock_pwl4_eco1,power_mw,295.772
+dunnock_pwl4_eco1,setup_slack_ns,0.025905
+dunnock_pwl4_eco1,synth_cells,102025
+dunnock_pwl4_eco1,timed_endpoints,107684
+dunnock_pwl4_eco1,wire_length_um,1.13365e+06

@@ -9,66 +9,76 @@ segment and solves again, up to five times. The results leave on the east port e
 cycles after the strobe, whatever the number of solves. Tables are loaded over AXI4-Lite.
 
 The block is closed flat on ASAP7 at 1.15 GHz (SS, 0.63 V, 100 C) with the fab's restricted cell
-list. One checkout builds two levels from the same RTL units: `dunnock_pwl` with three lanes and
-24 table macros, and `dunnock_pwl4` with four lanes and 32 macros, which serves a tile of four
-subsystems.
+list. One checkout builds three levels: `dunnock_pwl` with three lanes and 24 table macros,
+`dunnock_pwl4` with four lanes and 32 macros, which serves a tile of four subsystems, and
+`dunnock_pwl4_eco1`, the four-lane layout of release 1.1 with functional ECO 1, which adds the
+register `NOT_CONVERGED_COUNT` and the `STATUS` NOT_CONVERGED bits. The die should take
+`dunnock_pwl4_eco1` (release 1.2). Its module, cell and views keep the name `dunnock_pwl4`.
 
-![Routed layout of dunnock_pwl4](doc/layout.png)
+![Routed layout of dunnock_pwl4_eco1](doc/layout_eco1.png)
 
-*`dunnock_pwl4`, 306 x 204 um: macro fields at the west and east edges, four lane stripes, the
-logic field between them (`make LEVEL=dunnock_pwl4 pnr-pictures`, from the layout of run
-signoff-13).*
+*`dunnock_pwl4_eco1`, 306 x 204 um: macro fields at the west and east edges, four lane stripes,
+the logic field between them (`make LEVEL=dunnock_pwl4_eco1 pnr-pictures`, from the layout of run
+signoff-19). The ECO's 552 new cells lie in the logic field.*
 
 ## Targets and results
 
-Release 1.1, commit 2af26ad, built from one clean checkout with an empty build folder.
-The figures come from the whole sign-off runs signoff-14 (`dunnock_pwl`) and signoff-13
-(`dunnock_pwl4`) and the project's checks on the same layouts. Figures that rest on the
+Release 1.2, commit 2b6e7b7, built from one clean checkout with an empty build folder.
+The figures come from the whole sign-off runs signoff-19 (`dunnock_pwl4_eco1`), signoff-20
+(`dunnock_pwl`) and signoff-21 (`dunnock_pwl4`) and the project's checks on the same layouts.
+The two release 1.1 levels gave release 1.1's figures and layouts again. Figures that rest on the
 abstract, typical-only SRAM model are estimates.
 
-| Target (block requirements) | `dunnock_pwl` | `dunnock_pwl4` |
-|---|---|---|
-| Core clock 1.15 GHz at SS, 0.63 V, 100 C | setup +25.7 ps | setup +25.9 ps |
-| AXI clock 575 MHz, 2:1 with the core clock | met | met |
-| Setup / hold uncertainty 26 / 8 ps, 5% OCV | applied; hold +8.3 ps at FF | applied; hold +7.4 ps at FF |
-| West 305, east 390, AXI 870 ps port delays | applied | applied |
-| Scan shift at 100 MHz, full scan | met; 17 chains flush | met; 17 chains flush |
-| Static IR drop within 3% per rail | 1.73%, estimate | 1.58%, estimate |
-| SLVT on at most 32% of instances | 7.8% | 7.3% |
-| No removed cell in the final netlist | none | none |
-| Fixed latency of 1,150 cycles on every step | 1,150 on every step | 1,150 on every step |
-| About 85,000 instances, 32 SRAM macros | 90,844 cells, 24 macros | 126,055 cells, 32 macros |
-| Outline 1.5:1, 62% starting utilization | 264.978 x 177.390 um, 62.0% | 305.802 x 203.850 um, 62.1% |
-| Signals on M1 to M7, power on M8 and M9 | met | met |
-| Workload power at TT | 221.5 mW, estimate | 295.7 mW, estimate |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Target (block requirements) | `dunnock_pwl` | `dunnock_pwl4` | `dunnock_pwl4_eco1` |
+|---|---|---|---|
+| Core clock 1.15 GHz at SS, 0.63 V, 100 C | setup +25.7 ps | setup +25.9 ps | setup +25.9 ps |
+| AXI clock 575 MHz, 2:1 with the core clock | met | met | met |
+| Setup / hold uncertainty 26 / 8 ps, 5% OCV | applied; hold +8.3 ps at FF | applied; hold +7.4 ps at FF | applied; hold +7.4 ps at FF |
+| West 305, east 390, AXI 870 ps port delays | applied | applied | applied |
+| Scan shift at 100 MHz, full scan | met; 17 chains flush | met; 17 chains flush | met; 17 chains flush, longest 1,615 |
+| Static IR drop within 3% per rail | 1.73%, estimate | 1.58%, estimate | 1.58%, estimate |
+| SLVT on at most 32% of instances | 7.8% | 7.3% | 7.3% |
+| No removed cell in the final netlist | none | none | none |
+| Fixed latency of 1,150 cycles on every step | 1,150 on every step | 1,150 on every step | 1,150 on every step |
+| About 85,000 instances, 32 SRAM macros | 90,844 cells, 24 macros | 126,055 cells, 32 macros | 126,427 cells, 32 macros |
+| Outline 1.5:1, 62% starting utilization | 264.978 x 177.390 um, 62.0% | 305.802 x 203.850 um, 62.1% | the derivative's, kept |
+| Signals on M1 to M7, power on M8 and M9 | met | met | met; M8 and M9 unchanged |
+| Workload power at TT | 221.5 mW, estimate | 295.7 mW, estimate | 295.8 mW, estimate |
+| ECO kept to its start (frozen table) | | | ports, pins, outline, placement, clock tree kept; 552 cells added, 180 removed, none moved or resized |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, goals met |
 
-The run records give the rest: runs/signoff-13.rst for these runs, runs/runs.csv for the table of
-all runs, and runs/signoff.csv for the recorded figures.
+The run records give the rest: runs/signoff-19.rst for these runs, runs/eco-1.rst for the ECO,
+runs/bench-9.rst for its testbench, runs/runs.csv for the table of all runs, and runs/signoff.csv
+for the recorded figures.
 
 ## State
 
 | Level | Release | Runs | State |
 |---|---|---|---|
-| `dunnock_pwl` | 1.1, commit 2af26ad | signoff-14, release-2, handoff-6 | signed off; release bars passed; views written and checked |
-| `dunnock_pwl4` | 1.1, commit 2af26ad | signoff-13, release-3, handoff-6 | signed off with its die-area goal; release bars passed; views written and checked |
+| `dunnock_pwl` | 1.1, signed off again at 2b6e7b7 | signoff-20 | signed off; layout as release 1.1 |
+| `dunnock_pwl4` | 1.1, signed off again at 2b6e7b7 | signoff-21 | signed off with its die-area goal; layout as release 1.1 |
+| `dunnock_pwl4_eco1` | 1.2, commit 2b6e7b7 | signoff-19, release-6, handoff-7 | signed off with its frozen table and goals; release bars passed; views written and checked |
 
-The RTL units are frozen at commit a95807b; the derivative adds only its generated top.
-doc/release.rst says what each release holds and what changed.
+The RTL units are frozen at commit a95807b; the derivative adds only its generated top, and the
+ECO level patches copies of four RTL files, the testbench and the model (`eco/dunnock_pwl4_eco1`).
+doc/release.rst says what each release holds and what changed. What the die must replace is in
+doc/integration.rst (Release 1.2).
 
-Since release 1.1 only the testbench, the reference model and the interface's note on close
-core resets have changed. The west_reset run gained long core resets and pairs of resets a few
-edges apart, and core_reset AXI accesses waiting across such pairs (runs/bench-8.rst). Commit
-3ba71fa was signed off again at both levels from a clean checkout, with the same figures and a
-layout picture that is doc/layout.png byte for byte (signoff-17 and signoff-18), and passed the
-release bars on the same builds (release-4 and release-5, runs/signoff-15.rst).
+Release 1.2 was signed off from one clean checkout of commit 2b6e7b7: the ECO level by
+signoff-19 and the release bars (release-6), and the two release 1.1 levels again by signoff-20
+and signoff-21, which rebuilt their release 1.1 layouts byte for byte. The ECO stage starts from
+the derivative's routed database as `make` rebuilds it, checks its digest against release 1.1's,
+copies in the cones of the 38 new and 33 changed registers, and leaves every start cell in
+place (runs/eco-1.rst). Its views were written and checked by handoff-7. CI on the same sources
+passed 78 of 78 steps in 1,598 s, beside the hand-off and the end of the release bars (run ci-8),
+within the 30-minute aim with the ECO level's flow through detailed routing in it.
 
 Open points:
 
 - The SRAM model is abstract and typical only, so the macro paths, the power and the drop are
-  estimates, and both levels must be signed off again with a real memory's views.
-- Mutants survive sign-off's draw: `pwl_lu_solver.sv:366` and `:477` at both levels, and
-  `pwl_recip.sv:108` and `pwl_lu_solver.sv:90` at the release level. Checkers bound into the
+  estimates, and every level must be signed off again with a real memory's views.
+- Mutants survive sign-off's draw: `pwl_lu_solver.sv:366` and `:477` at the four-lane levels,
+  and `pwl_recip.sv:108` and `pwl_lu_solver.sv:90` at the release level. Checkers bound into the
   lanes catch a patch written from each (`make bench-faults`), but the sign-off bench can't
   compile them. That each is unseen at the ports rests on reading the RTL, not on a proof.
 - In the east order lanes 1 to 3 leave 1 to 3 cycles after lane 0, and the latency figures count
@@ -79,24 +89,36 @@ Open points:
   (doc/integration.rst, Views).
 - Power at SS and FF uses the switching activity of the TT run and has no glitch power.
 - Margins are thin: setup +25.7 and +25.9 ps at SS, hold +8.3 and +7.4 ps at FF.
+- ECO level: the new flops raised the `clk` register skew at SS from 27.6 to 42.0 ps, close to
+  the project's 43.5 ps bound, and its Liberty moved by up to 14.5 ps at SS (the tree's longest
+  path, and the east outputs by up to 13.5 ps, through coupling to wires that the ECO routed
+  beside the east register's nets), so the die must time it again with the new views
+  (runs/eco-1.rst, doc/integration.rst).
+- ECO level: `not_converged` replaces `axi_errors` there, because sign-off takes twelve runs; no
+  case saturates the new counter from 0xFFFD or 0xFFFE with four lanes at once, and no run writes
+  an RO register with no strobe bit (design review E8).
+- The release generator's `bad_expectations` case flips a read's response rather than its data
+  word; it still fails as it must, and only the ECO's patched generator is fixed.
 - No run places a core reset near the power-up reset, or an AXI reset across a pair of core
   resets.
-
-The bench's runs take 12.1 s and 19.9 s of simulation together in signoff-18 and signoff-17,
-within the sign-off's guide of 40 s. CI passed 56 of 56 steps on an idle machine in 905 s on
-the sources of release 1.1 (run ci-6) and in 1,051 s on those of 3ba71fa (run ci-7).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference model, the function
-checks of the sign-off command, the testbench in both simulators with its known faults, and both
-levels at full size through synthesis, equivalence, layout to detailed routing and GDS, with the
-project's checks on each. It ends with a `N passed, N failed` line.
+checks of the sign-off command, the testbench in both simulators with its known faults, and the
+three levels at full size through synthesis, equivalence, layout to detailed routing and GDS
+(for the ECO level, its stage on the derivative's routed database), with the project's checks on
+each. It ends with a `N passed, N failed` line.
 
 `make signoff` rebuilds the release level from the sources to GDS, runs the whole sign-off
-command and then the project's own checks; `LEVEL=dunnock_pwl4` does the same for the derivative.
-`make handoff` writes and checks the views for the die (doc/integration.rst): GDS, LEF, Liberty
-and SPEF per corner, netlist, standalone SDC per mode and corner, and the cell-list script.
+command and then the project's own checks; `LEVEL=dunnock_pwl4` does the same for the derivative,
+and `LEVEL=dunnock_pwl4_eco1` builds the derivative, applies the patches in `eco/` to copies of
+its sources, runs the ECO stage on its routed database and signs off the result, against the
+frozen table in `signoff/dunnock_pwl4_eco1.frozen.toml` (written by `make eco-frozen`).
+`make signoff-levels` runs all three. `make handoff` writes and checks the views for the die
+(doc/integration.rst): GDS, LEF, Liberty and SPEF per corner, netlist, standalone SDC per mode and
+corner, and the cell-list script; at the ECO level it also compares the LEF and Liberty with the
+derivative's.
 Other targets: `make synth equiv check-cells`, `make pnr`, `make bench bench-faults`,
 `make scan-shift reset-sim check-floorplan`.
 
@@ -107,7 +129,7 @@ a link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `designs/` | SystemVerilog; the derivative's design description |
+| `rtl/`, `designs/`, `eco/` | SystemVerilog; the other levels' design descriptions; the ECO's patches and register lists |
 | `tb/`, `tests/`, `model/` | testbench, unit benches, vectors, reference model |
 | `constraints/`, `flow/` | SDC of `func` and `shift`; layout scripts by stage |
 | `scripts/`, `signoff/` | cell list and the project's checks; sign-off configuration |
