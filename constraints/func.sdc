@@ -1,12 +1,27 @@
 # dunnock_pwl, functional mode (ps, fF)
 
-# Core clock, 1.15 GHz
-create_clock -name clk -period 869.565 [get_ports clk]
+# Clock periods by level
+# The speed grade dunnock_pwl4_f1200 (SPEED_GRADE f1200) runs clk at 1.2 GHz and aclk at
+# 600 MHz; every other level runs them at 1.15 GHz and 575 MHz. SPEED_GRADE comes from
+# make's level, and from the grade's sign-off configuration (its vars). The half periods
+# bound the core scan ports and rst_n.
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "f1200"} {
+  set clk_period 833.333
+  set clk_half 416.667
+  set aclk_period 1666.667
+} else {
+  set clk_period 869.565
+  set clk_half 434.783
+  set aclk_period 1739.13
+}
+
+# Core clock
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# AXI clock, 575 MHz, rising with every other clk rise
-create_clock -name aclk -period 1739.13 -waveform {0 869.565} [get_ports aclk]
+# AXI clock, half the core clock's rate, rising with every other clk rise
+create_clock -name aclk -period $aclk_period -waveform [list 0 $clk_period] [get_ports aclk]
 set_clock_uncertainty -setup 26 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
@@ -81,26 +96,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge -max 434.783 [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -max $clk_half [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_edge -max 434.783 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -max $clk_half [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$axi_edge -max 869.565 [get_ports {scan_in[16]}]
+set_input_delay {*}$axi_edge -max $clk_period [get_ports {scan_in[16]}]
 set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$axi_edge -max 869.565 [get_ports {scan_out[16]}]
+set_output_delay {*}$axi_edge -max $clk_period [get_ports {scan_out[16]}]
 set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[16]}]
 
 # Resets
 # rst_n and aresetn are asynchronous at the pin and each enters a two-flop synchronizer.
 # The input delay only places each on its own clock. The path to the first stage is
 # bounded by one period of that clock, input delay included and clock latency left out.
-set_input_delay {*}$core_edge -max 434.783 [get_ports rst_n]
+set_input_delay {*}$core_edge -max $clk_half [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$axi_edge -max 869.565 [get_ports aresetn]
+set_input_delay {*}$axi_edge -max $clk_period [get_ports aresetn]
 set_input_delay {*}$axi_edge -min 0 [get_ports aresetn]
 # Asynchronous core reset: one core period to its synchronizer
-set_max_delay 869.565 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous AXI reset: one AXI period to its synchronizer
-set_max_delay 1739.13 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn]
 # Asynchronous resets have no hold check: the first stage may resolve either way.
 set_false_path -hold -from [get_ports {rst_n aresetn}]
