@@ -1,10 +1,15 @@
 # Dunnock-PWL build
 
-# Level: the release block (three lanes), its four-lane derivative, or the derivative's
-# functional ECO, each in a build folder of its own so that they can build side by side.
-# The ECO level keeps the derivative's module name, and its layout starts from the
-# derivative's routed database (ECO_BASE).
+# Level: the release block (three lanes), its four-lane derivative, the derivative's
+# functional ECO, or the ECO's 1.2 GHz speed grade, each in a build folder of its own so
+# that they can build side by side. The ECO level and the grade keep the derivative's
+# module name and take their function from the ECO's patches (PATCH_LEVEL), applied to
+# copies of the sources. The ECO's layout starts from the derivative's routed database
+# (ECO_BASE); the grade is laid out anew.
 LEVEL ?= dunnock_pwl
+# The constraints take the clock periods from SPEED_GRADE, which only the speed grade sets;
+# the assignment here keeps a value inherited from another level's make out.
+SPEED_GRADE :=
 ifeq ($(LEVEL),dunnock_pwl)
 LANES := 3
 BUILD := build
@@ -22,11 +27,21 @@ DESIGN_JSON := designs/dunnock_pwl4_eco1.json
 TOP := dunnock_pwl4
 ECO_BASE := build/dunnock_pwl4
 ECO_BASE_LEVEL := dunnock_pwl4
+PATCH_LEVEL := dunnock_pwl4_eco1
+else ifeq ($(LEVEL),dunnock_pwl4_f1200)
+# Speed grade: the ECO level's function (its patches applied to copies) laid out anew with
+# clk at 1.2 GHz, on the derivative's outline, pins and power grid
+LANES := 4
+BUILD := build/dunnock_pwl4_f1200
+DESIGN_JSON := designs/dunnock_pwl4_f1200.json
+TOP := dunnock_pwl4
+PATCH_LEVEL := dunnock_pwl4_eco1
+SPEED_GRADE := f1200
 else
-$(error LEVEL is $(LEVEL); it must be dunnock_pwl, dunnock_pwl4 or dunnock_pwl4_eco1)
+$(error LEVEL is $(LEVEL); it must be dunnock_pwl, dunnock_pwl4, dunnock_pwl4_eco1 or dunnock_pwl4_f1200)
 endif
 CONFIG := $(LEVEL)
-export LEVEL
+export LEVEL SPEED_GRADE
 CELLS_DIR := build/cells
 SHELL := /bin/bash
 
@@ -168,7 +183,7 @@ SIGNOFF_FLAGS ?=
 signoff: pnr check-sources $(if $(ECO_BASE),check-eco-frozen)
 	signoff run signoff/$(CONFIG).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
 	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths power-corners \
-	  $(if $(ECO_BASE),register-reset-sim)
+	  $(if $(PATCH_LEVEL),register-reset-sim)
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
 # Every level, the ECO included, one whole sign-off at a time, since each takes most of the memory

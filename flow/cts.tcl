@@ -21,10 +21,11 @@ foreach inst [$block getInsts] {
 
 # Trees
 # Both trees start at their ports, clk at the middle of the south edge and aclk on the
-# north edge. LVT buffers keep the insertion delay, and so the derated part of every
-# clock path, short. CTS_ARGS and MACRO_CTS_ARGS take the tool's own limits on skew.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set_cts_config -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr half
+# north edge. LVT buffers (tree_vt in the settings) keep the insertion delay, and so the
+# derated part of every clock path, short. CTS_ARGS and MACRO_CTS_ARGS take the tool's
+# own limits on skew.
+set tree_buffers [lmap size {4 6f 8 12f} {string cat BUFx${size}_ASAP7_75t_ $tree_vt}]
+set_cts_config -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_$tree_vt -apply_ndr half
 set_max_transition 50 -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[setting CTS_ARGS ""]
 set_propagated_clock [all_clocks]

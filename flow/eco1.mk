@@ -1,32 +1,10 @@
-# Functional ECO 1 of the four-lane derivative: patched sources, the derivative's routed
-# database as the start, and the ECO stages
+# Functional ECO 1 of the four-lane derivative: the derivative's routed database as the
+# start, and the ECO stages (the patched sources are made by flow/source.mk)
 
 ECO_DIR := eco/$(CONFIG)
-ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_SOURCE := $(BUILD)/source
-ECO_ORIGINALS := $(sort $(wildcard rtl/*.sv tb/* model/*.py))
 ECO_BASE_PNR := $(ECO_BASE)/pnr
 
-.PHONY: eco-source eco-base
-
-# Patched copies of the RTL, the testbench and the model
-$(ECO_SOURCE)/inputs.sha256: $(ECO_PATCHES) FORCE
-	$(call update_stamp,$@,$(ECO_PATCHES) $(ECO_ORIGINALS),)
-
-$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
-	@[ -n "$(ECO_PATCHES)" ] || { echo "eco: no patch in $(ECO_DIR)"; exit 1; }
-	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $@
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb model $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
-	@touch $@
-
-$(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE)/applied ;
-
-eco-source: $(ECO_SOURCE)/applied
+.PHONY: eco-base
 
 # Start database: the derivative's routed layout, built by its own make so that none of
 # this level's settings reach it. The variables of this make's command line (PNR_DIR,

@@ -200,14 +200,20 @@ proc ports_matching {patterns} {
   }
   return $names
 }
-set south_span 40.0
-set south_x0 [expr {$die_width / 2 - $south_span / 2}]
-set_io_pin_constraint -pin_names [ports_matching {west_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {east_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {axi_* aclk aresetn}] -region top:*
-set_io_pin_constraint -pin_names [ports_matching {clk rst_n scan_*}] \
-  -region bottom:[format %.2f $south_x0]-[format %.2f [expr {$south_x0 + $south_span}]]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
+
+# A level that takes the place of a released layout on the die copies its pins instead.
+if {$pin_table ne ""} {
+  source $pin_table
+} else {
+  set south_span 40.0
+  set south_x0 [expr {$die_width / 2 - $south_span / 2}]
+  set_io_pin_constraint -pin_names [ports_matching {west_*}] -region left:*
+  set_io_pin_constraint -pin_names [ports_matching {east_*}] -region right:*
+  set_io_pin_constraint -pin_names [ports_matching {axi_* aclk aresetn}] -region top:*
+  set_io_pin_constraint -pin_names [ports_matching {clk rst_n scan_*}] \
+    -region bottom:[format %.2f $south_x0]-[format %.2f [expr {$south_x0 + $south_span}]]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
+}
 
 report_design_area
 save_stage 1_floorplan

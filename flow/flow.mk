@@ -14,6 +14,8 @@ LANES ?= 3
 export PNR_DIR NETLIST FUNC_SDC CELLS_DIR LANES CTS_ARGS MACRO_CTS_ARGS ECO_HOLD_ARGS
 
 FLOW_SETTINGS := flow/settings.tcl
+# A speed grade's own settings (sourced by flow/settings.tcl) are an input of every stage.
+STAGE_SETTINGS := $(FLOW_SETTINGS) $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).tcl $(PIN_TABLE))
 
 # Content stamps
 # Each stage reads the database of the one before. Its stamp holds the checksums of its
@@ -26,10 +28,12 @@ define stamp
 endef
 
 # Stage run: the log stays in PNR_DIR, and its tail is shown on failure.
+# The stages take the module name from LEVEL; the speed grade passes its module's.
+STAGE_LEVEL := $(if $(SPEED_GRADE),$(TOP),$(LEVEL))
 define run_stage
 	@mkdir -p $(PNR_DIR)
 	@echo "layout: $(1)"
-	@$(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+	@LEVEL=$(STAGE_LEVEL) $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-eco pnr-final pnr-gds pnr-pictures \
@@ -47,48 +51,53 @@ pnr-final: $(PNR_DIR)/5_final.odb
 pnr-gds: $(PNR_DIR)/final.gds
 pnr-pictures: $(PNR_DIR)/layout.png $(if $(ECO_BASE),,$(PNR_DIR)/congestion.png)
 
+# Patched sources of the ECO level and the speed grade
+ifneq ($(PATCH_LEVEL),)
+include flow/source.mk
+endif
+
 # Stages of a level built from its netlist. The ECO level takes its database from the
 # derivative's and has stages of its own (flow/eco1.mk).
 ifeq ($(ECO_BASE),)
 # Floorplan
-$(PNR_DIR)/stamps/floorplan: $(NETLIST) $(FUNC_SDC) $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/scan_twins.txt $(FLOW_SETTINGS) flow/floorplan.tcl FORCE
+$(PNR_DIR)/stamps/floorplan: $(NETLIST) $(FUNC_SDC) $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/scan_twins.txt $(STAGE_SETTINGS) flow/floorplan.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/floorplan
 	$(call run_stage,floorplan)
 
 # Power grid and bump feed points
-$(PNR_DIR)/stamps/pdn: $(PNR_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/pdn.tcl FORCE
+$(PNR_DIR)/stamps/pdn: $(PNR_DIR)/1_floorplan.odb $(STAGE_SETTINGS) flow/pdn.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/1_pdn.odb: $(PNR_DIR)/stamps/pdn
 	$(call run_stage,pdn)
 
 # Placement and scan
-$(PNR_DIR)/stamps/place: $(PNR_DIR)/1_pdn.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/place.tcl FORCE
+$(PNR_DIR)/stamps/place: $(PNR_DIR)/1_pdn.odb $(FUNC_SDC) $(STAGE_SETTINGS) flow/place.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/stamps/place
 	$(call run_stage,place)
 $(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb
 
 # Clock trees and repair
-$(PNR_DIR)/stamps/cts: $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/cts.tcl FORCE
+$(PNR_DIR)/stamps/cts: $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(STAGE_SETTINGS) flow/cts.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/stamps/cts
 	$(call run_stage,cts)
 
 # Routing and fill
-$(PNR_DIR)/stamps/route: $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/route.tcl FORCE
+$(PNR_DIR)/stamps/route: $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(STAGE_SETTINGS) flow/route.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/stamps/route
 	$(call run_stage,route)
 
 # Hold ECO at the fast corner alone, on the routed database
-$(PNR_DIR)/stamps/eco: $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/eco.tcl FORCE
+$(PNR_DIR)/stamps/eco: $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(STAGE_SETTINGS) flow/eco.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/4_eco.odb: $(PNR_DIR)/stamps/eco
 	$(call run_stage,eco)
 
 # Final database, DEF and netlist
-$(PNR_DIR)/stamps/finish: $(PNR_DIR)/4_eco.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/finish.tcl FORCE
+$(PNR_DIR)/stamps/finish: $(PNR_DIR)/4_eco.odb $(FUNC_SDC) $(STAGE_SETTINGS) flow/finish.tcl FORCE
 	$(stamp)
 $(PNR_DIR)/5_final.odb: $(PNR_DIR)/stamps/finish
 	$(call run_stage,finish)
@@ -97,6 +106,35 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/5_final.odb
 else
 include flow/eco1.mk
 endif
+
+# Pin table of the speed grade
+# The grade's pins are those of release 1.2's layout (the ECO level's final DEF), written
+# once as place_pin commands, so that the grade builds without the released levels.
+PIN_TABLE := flow/pins_dunnock_pwl4.tcl
+PIN_TABLE_SOURCE := build/dunnock_pwl4_eco1/pnr/final.def
+.PHONY: pin-table check-pin-table check-pin-table-bad
+$(PIN_TABLE_SOURCE):
+	@MAKEFLAGS="$${MAKEFLAGS%%-- *}" env -u PNR_DIR -u NETLIST -u LANES -u LEVEL -u SPEED_GRADE \
+	  $(MAKE) --no-print-directory LEVEL=dunnock_pwl4_eco1 pnr-final
+
+pin-table: $(PIN_TABLE_SOURCE)
+	python3 scripts/pin_table.py $< $(PIN_TABLE)
+
+check-pin-table: $(PIN_TABLE_SOURCE)
+	@mkdir -p build/pin-table
+	@python3 scripts/pin_table.py $< build/pin-table/pins.tcl
+	@diff -q build/pin-table/pins.tcl $(PIN_TABLE) > /dev/null \
+	  || { echo "check-pin-table: $(PIN_TABLE) differs from the pins of $<; run make pin-table"; exit 1; }
+	@echo "check-pin-table: $(PIN_TABLE) holds the pins of $<"
+
+check-pin-table-bad: $(PIN_TABLE_SOURCE)
+	@mkdir -p build/pin-table
+	@sed -f tests/cases/pin_table/moved_pin.sed $< > build/pin-table/moved_pin.def
+	@python3 scripts/pin_table.py build/pin-table/moved_pin.def build/pin-table/moved_pin.tcl
+	@sed -i '1s|build/pin-table/moved_pin.def|$<|' build/pin-table/moved_pin.tcl
+	@if diff -q build/pin-table/moved_pin.tcl $(PIN_TABLE) > /dev/null; then \
+	  echo "check-pin-table-bad: a moved pin left the table unchanged"; exit 1; fi
+	@echo "check-pin-table-bad: tests/cases/pin_table/moved_pin.sed changes the table, as it must"
 
 # Merged GDS, with the kit's cell layouts
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py

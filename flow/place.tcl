@@ -80,9 +80,11 @@ buffer_ports
 
 # First placement
 # A quick placement without timing gives the flops places for the chain order and the
-# pins a better edge position than the floorplan's guess.
+# pins a better edge position than the floorplan's guess. Copied pins stay.
 global_placement -skip_io -density 0.65
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
+if {$pin_table eq ""} {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.5
+}
 
 # Chains
 # 16 chains on clk and one on aclk, for every LANES. The clk flops are dealt into a 4 x 4

@@ -171,3 +171,16 @@ proc report_stage {name} {
   puts [format "stage %s: setup %s; hold %s; tns %.1f ps" $name [join $setup ", "] [join $hold ", "] \
     [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
+
+# Clock tree threshold
+set tree_vt L
+
+# Port pins, placed by the floorplan unless a table of released places is given
+set pin_table ""
+
+# Speed grade
+# A grade's own settings replace the defaults above.
+set speed_grade [setting SPEED_GRADE ""]
+if {$speed_grade ne ""} {
+  source flow/grade_$speed_grade.tcl
+}

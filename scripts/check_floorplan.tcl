@@ -7,7 +7,7 @@ set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
 set settings_file [expr {[info exists ::env(LAYOUT_SETTINGS)] ? $::env(LAYOUT_SETTINGS) : "flow/settings.tcl"}]
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "dunnock_pwl"}]
-set lanes [dict get {dunnock_pwl 3 dunnock_pwl4 4 dunnock_pwl4_eco1 4} $level]
+set lanes [dict get {dunnock_pwl 3 dunnock_pwl4 4 dunnock_pwl4_eco1 4 dunnock_pwl4_f1200 4} $level]
 
 set failures 0
 proc check {ok message} {
@@ -67,6 +67,7 @@ set outlines {
   dunnock_pwl  {{0.000 0.000 264.978 177.390} {1.080 1.080 263.898 176.310}}
   dunnock_pwl4 {{0.000 0.000 305.802 203.850} {1.080 1.080 304.722 202.770}}
   dunnock_pwl4_eco1 {{0.000 0.000 305.802 203.850} {1.080 1.080 304.722 202.770}}
+  dunnock_pwl4_f1200 {{0.000 0.000 305.802 203.850} {1.080 1.080 304.722 202.770}}
 }
 lassign [dict get $outlines $level] frozen_die frozen_core
 check [expr {$die_figures eq $frozen_die}] "die box $die_figures ($frozen_die)"

@@ -7,12 +7,14 @@ BENCH_TOP := dunnock_pwl_tb
 BENCH_MODELS := sim/models/fakeram_256x64.v sim/models/ICGx1_ASAP7_75t_R.v
 BENCH_TESTS := workload backpressure east_stall overrun_stale segment_limits error_steps start_segments \
   axi_errors core_reset axi_reset east_reset west_reset
-BENCH_PERIOD_NS := 0.869565
+# The bench's clock period, the level's core period (the bench counts in cycles)
+BENCH_PERIOD_NS := $(if $(SPEED_GRADE),0.833333,0.869565)
 VERIF_DIR := $(BUILD)/verif
 
-# The ECO level runs the patched testbench and model from its source copy (flow/eco1.mk) on
-# vectors of its own in tests/cases/eco1, and its known faults apply to the patched RTL.
-ifeq ($(ECO_BASE),)
+# The ECO level and its speed grade run the patched testbench and model from their source
+# copy (flow/source.mk) on the vectors of tests/cases/eco1, and their known faults apply to
+# the patched RTL.
+ifeq ($(PATCH_LEVEL),)
 BENCH_SOURCE := tb
 FAULT_SOURCE := rtl
 FAULT_RTL_FILES := $(RTL_FILES)
@@ -42,7 +44,7 @@ $(error $(DESIGN_JSON) must give the bench define DUT_LANES=$(LANES))
 endif
 endif
 
-ifneq ($(ECO_BASE),)
+ifneq ($(PATCH_LEVEL),)
 FAULT_RTL_FILES := $(patsubst $(ECO_SOURCE)/%,%,$(RTL_FILES))
 $(BENCH_FILES) $(BENCH_INCLUDES): $(ECO_SOURCE)/applied ;
 endif
@@ -52,7 +54,7 @@ CASE_LANES := 3 4
 
 .PHONY: model-test cases cases-check bench bench-four-state bench-bad bench-faults
 
-ifeq ($(ECO_BASE),)
+ifeq ($(PATCH_LEVEL),)
 # Arithmetic self-test, then the same test on a file of wrong answers, which must fail
 model-test:
 	$(PYTHON) -m model.pwl_fp32
@@ -172,7 +174,7 @@ bench-bad: $(VERIF_DIR)/verilator/bench
 BENCH_FAULTS := $(sort $(wildcard tests/cases/bench_faults/*.patch))
 FAULT_DIR ?= $(VERIF_DIR)/faults
 FAULT_VERDICTS := $(patsubst tests/cases/bench_faults/%.patch,$(FAULT_DIR)/%.verdict,$(BENCH_FAULTS))
-ifeq ($(ECO_BASE),)
+ifeq ($(PATCH_LEVEL),)
 FAULT_PATCH := tests/cases/bench_faults/%.patch
 FAULT_APPLY = patch -s -d $1 -p1 < $2
 else
@@ -182,7 +184,7 @@ vpath %.patch tests/cases/bench_faults $(ECO_CASES)/bench_faults
 endif
 ifeq ($(TOP),dunnock_pwl)
 FAULT_DERIVE := true
-else ifeq ($(ECO_BASE),)
+else ifeq ($(PATCH_LEVEL),)
 FAULT_DERIVE = tclsh scripts/derive_top.tcl $1/rtl/dunnock_pwl.sv $1/rtl/$(TOP).sv
 else
 # The ECO patches the four-lane top alone, so a release fault on the release top is applied to
