@@ -76,7 +76,21 @@ foreach inst [$block getInsts] {
 # Port buffers
 # Every port that switches gets a buffer of its own. The scan ports are still unread or
 # tied here, so the stitching below gives them theirs.
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 buffer_ports
+set port_buffers [lmap inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  set inst
+}]
+puts "place: [llength $port_buffers] port buffers"
+# The scan enable tree below replaces the buffer of scan_en, so that one stays free.
+if {$hold_port_buffers} {
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  foreach inst $port_buffers {
+    if {[[$inst findITerm A] getNet] ne $scan_enable_net} { $inst setDoNotTouch 1 }
+  }
+}
 
 # First placement
 # A quick placement without timing gives the flops places for the chain order and the

@@ -178,6 +178,9 @@ set tree_vt L
 # Port pins, placed by the floorplan unless a table of released places is given
 set pin_table ""
 
+# Port buffers, held from placement on where a level needs it
+set hold_port_buffers 0
+
 # Speed grade
 # A grade's own settings replace the defaults above.
 set speed_grade [setting SPEED_GRADE ""]
