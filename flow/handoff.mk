@@ -24,7 +24,7 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(co
 
 .PHONY: handoff handoff-compare handoff-compare-bad handoff-check handoff-check-bad handoff-sdc-bad handoff-sdc-sta handoff-sdc-sta-bad handoff-lef-bad handoff-gds-bad handoff-top-bad
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README handoff-check $(if $(ECO_BASE),handoff-compare)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/README handoff-check $(if $(HANDOFF_BASE_LEVEL),handoff-compare)
 
 # Constraints for the models
 # Every set_driving_cell line is left out, because the model would count the driver's
@@ -282,13 +282,15 @@ handoff-top-bad: $(HANDOFF_DIR)/$(TOP).lef
 	@grep -E '^FAIL top: ' $(HANDOFF_TOP)/bad/top.log | head -2; grep -E '^top: [0-9]+ of' $(HANDOFF_TOP)/bad/top.log
 	@echo "handoff-top-bad: the abstract with covered pins fails, as it must"
 
-# An ECO level's LEF and Liberty against those of its start level
+# The LEF and Liberty of a level that takes another's place, against that level's: the ECO
+# level against its start level, and the speed grade against the ECO level
 # The LEF must not change. Liberty arcs that moved by more than half a picosecond are listed.
-HANDOFF_BASE_DIR := $(ECO_BASE)/handoff
+HANDOFF_BASE_LEVEL := $(if $(ECO_BASE),$(ECO_BASE_LEVEL),$(if $(SPEED_GRADE),dunnock_pwl4_eco1))
+HANDOFF_BASE_DIR := build/$(HANDOFF_BASE_LEVEL)/handoff
 
 handoff-compare: $(HANDOFF_VIEWS)
-	@test -n "$(ECO_BASE)" || { echo "handoff-compare: $(LEVEL) is not an ECO level"; exit 1; }
-	@env -u PNR_DIR -u NETLIST -u LANES -u LEVEL $(MAKE) --no-print-directory LEVEL=$(ECO_BASE_LEVEL) handoff > $(HANDOFF_WORK)/base_handoff.log 2>&1 \
+	@test -n "$(HANDOFF_BASE_LEVEL)" || { echo "handoff-compare: $(LEVEL) takes no other level's place"; exit 1; }
+	@env -u PNR_DIR -u NETLIST -u LANES -u LEVEL -u SPEED_GRADE $(MAKE) --no-print-directory LEVEL=$(HANDOFF_BASE_LEVEL) handoff > $(HANDOFF_WORK)/base_handoff.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/base_handoff.log; exit 1; }
 	@$(PYTHON_EXE) scripts/handoff_compare.py $(HANDOFF_DIR) $(HANDOFF_BASE_DIR) $(TOP) > $(HANDOFF_WORK)/compare.txt; \
 	  status=$$?; cat $(HANDOFF_WORK)/compare.txt; exit $$status

@@ -129,6 +129,24 @@ derivative_implementation_group() {
   step e-reset-sim    make LEVEL=dunnock_pwl4_eco1 reset-sim
   step e-registers    make LEVEL=dunnock_pwl4_eco1 register-reset-sim
   step e-registers-bad make LEVEL=dunnock_pwl4_eco1 register-reset-sim-bad
+
+  # The speed grade's pins come from the ECO layout.
+  step g-pin-table    make check-pin-table
+  step g-pin-table-bad make check-pin-table-bad
+}
+
+# Speed grade: its lock and design checks, and its own synthesis and layout through detailed
+# routing. Its function is the ECO level's, whose bench, coverage and mutants run above; make
+# signoff runs the grade's own.
+grade_group() {
+  step g-design       signoff run signoff/dunnock_pwl4_f1200.toml -j 4 --only lock,design --out build/ci/signoff-design-grade
+  step g-synthesis    make LEVEL=dunnock_pwl4_f1200 synth
+  step g-cells        make LEVEL=dunnock_pwl4_f1200 check-cells
+  step g-layout       make LEVEL=dunnock_pwl4_f1200 pnr
+  step g-floorplan    make LEVEL=dunnock_pwl4_f1200 check-floorplan
+  step g-sources      make LEVEL=dunnock_pwl4_f1200 check-sources
+  step g-route        make LEVEL=dunnock_pwl4_f1200 check-route
+  step g-cells-final  make LEVEL=dunnock_pwl4_f1200 check-cells NETLIST=build/dunnock_pwl4_f1200/pnr/final.v
 }
 
 # ECO level: its function checks on the patched RTL, bench and model, and its own known fault
@@ -162,11 +180,13 @@ faults_pid=$!
 derivative_pid=$!
 ( results="$log_dir/results.eco_function"; eco_function_group > "$log_dir/eco_function_group.txt" 2>&1 ) &
 eco_pid=$!
+( results="$log_dir/results.grade"; grade_group > "$log_dir/grade_group.txt" 2>&1 ) &
+grade_pid=$!
 results="$log_dir/results.implementation"
 implementation_group
-wait "$function_pid" "$faults_pid" "$derivative_pid" "$eco_pid"
+wait "$function_pid" "$faults_pid" "$derivative_pid" "$eco_pid" "$grade_pid"
 cat "$log_dir/function_group.txt" "$log_dir/faults_group.txt" "$log_dir/derivative_function_group.txt" \
-  "$log_dir/derivative_implementation_group.txt" "$log_dir/eco_function_group.txt"
+  "$log_dir/derivative_implementation_group.txt" "$log_dir/eco_function_group.txt" "$log_dir/grade_group.txt"
 
 passed=$(cat "$log_dir"/results.* | grep -c '^pass ')
 failed=$(cat "$log_dir"/results.* | grep -c '^FAIL ')
