@@ -1595,3 +1595,140 @@ and the power layers M8 and M9 must be unchanged. Sign-off's placement item
 skips filler cells, so the fillers that new cells displace are not named. Its
 goals bound the cells moved and resized (none), added and removed, and the
 nets routed again, from the patch's size estimate.
+
+1.2 GHz speed grade
+-------------------
+
+Dies whose network tiles run at 1.2 GHz need the solver tile at that clock.
+The speed grade ``dunnock_pwl4_f1200`` is the function of release 1.2 (the
+four-lane derivative with functional ECO 1) with ``clk`` at 1.2 GHz and
+``aclk`` at 600 MHz, still rising with every other ``clk`` rise. The 1 us step
+is then 1,200 core cycles. The results still leave 1,150 cycles after the
+strobe (958 ns), so the network tile gains 50 cycles of the step for its own
+solution. The grade takes the place of ``dunnock_pwl4_eco1`` on the die without
+a change to the die's floorplan: the module name ``dunnock_pwl4``, the outline,
+the pins, the pin order and the M8 and M9 grid are those of release 1.2, and
+only the timing views change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Clock
+     - Frequency
+     - Period
+     - Registers
+   * - ``clk``
+     - 1.2 GHz
+     - 833.333 ps
+     - lanes, input, output, registers and all SRAM macros
+   * - ``aclk``
+     - 600 MHz
+     - 1,666.667 ps
+     - AXI target only
+
+The uncertainties, the 30 ps between the clock pins, the port budgets in
+picoseconds (west 305 ps, east 390 ps, AXI 870 ps), the cell list, the 32%
+SLVT share, the drop limit and every latency in cycles are those of the other
+levels. The scan ports and ``rst_n`` take half a core period (416.667 ps) as
+their budget, ``scan_in[16]``, ``scan_out[16]`` and ``aresetn`` half an AXI
+period, and the two resets are bounded by one period of their clock. One
+constraints file serves every level. It takes the periods from
+``SPEED_GRADE``, which only the grade's make and sign-off configuration set,
+so the released levels read the values they always had.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade is a full layout, not an ECO. The build applies the ECO's patches to
+copies of the frozen RTL, as the ECO level does, synthesizes them with the same
+script and cell list against the 833.333 ps clock and lays the netlist out
+anew with the derivative's flow. Two things differ from the derivative's
+layout. The floorplan places the pins from a table of release 1.2's pin places
+(``flow/pins_dunnock_pwl4.tcl``, generated from its final DEF by
+``make pin-table``) instead of placing them itself, and the placement stage
+keeps them there. The grade's own layout settings are in
+``flow/grade_f1200.tcl``.
+
+Release 1.2 at 833.333 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at the grade's clocks with the sign-off's parasitics (run record
+grade-1, study), release 1.2's routed layout misses setup at SS by 10.3 ps on
+39 endpoints, all in the solver's arithmetic. Hold at FF does not depend on the
+period and stays at +7.4 ps. By the classes of run record paths-1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Class
+     - Setup at SS
+     - Endpoints below 0
+     - Worst endpoint
+   * - FMA
+     - -10.3 ps
+     - 8
+     - lane 2 ``u_fma.sum_2[30]`` from ``b_1[30]``, 16 cells
+   * - reciprocal
+     - -10.0 ps
+     - 31
+     - lane 2 ``u_recip.stage_sum[3][13]`` from ``g_stage[1].negative[0]``
+   * - port
+     - +15.8 ps
+     - 0
+     - ``u_reset.u_core_sync.stage1`` from ``rst_n``
+   * - solver control
+     - +21.0 ps
+     - 0
+     - lane 1 ``u_solver.issue_valid``
+   * - registers
+     - +22.2 ps
+     - 0
+     - ``u_regs.register_snapshot[14]``
+   * - breakpoint/re-solve
+     - +26.5 ps
+     - 0
+     - lane 2 ``u_solver.formation_active``
+
+The hold classes at FF are led by the AXI write data inputs (+7.4 ps), the
+direct scan hops (+10.3 ps) and the lane control's new flag registers
+(+12.8 ps). Macro writes have +112.6 ps of setup and +16.3 ps of hold, and the
+``clk``/``aclk`` crossings +167.5 ps and +26.2 ps.
+
+Plan
+~~~~
+
+The causes and the fixes chosen, class by class:
+
+* FMA and reciprocal. Their paths are as deep as in release 1.0, and the
+  layout repaired them to 869.565 ps only. Synthesis and repair at the new
+  period size and swap these cones for the shorter clock. Repair may use SLVT
+  cells within the 32% share. A swap on a path's cells costs leakage and
+  nothing in hold, since the hold ends of these cones have over 17 ps. A swap of
+  the flops themselves is not used, because a faster QN shortens the scan hops
+  that leave them (run record paths-1).
+* ``rst_n`` to the core synchronizer. The budget counts from the mean ``clk``
+  arrival at the registers. With half a period as input delay and one period as
+  bound, the mean insertion delay, the path and the flop's setup must fit in
+  half a period, 416.7 ps. Release 1.2's tree has about 370 ps at SS, and the
+  grade's first layout came out 30 ps later than that and missed. The fix is a
+  shorter tree: SLVT buffers in the ``clk`` and ``aclk`` register trees in
+  place of LVT take about an eighth off the insertion delay. That also takes
+  the same share off the derated uncommon branches of every path. It adds
+  about 3,000 SLVT cells (some 2.4 points of the share) and the buffers'
+  leakage. Hold sees less OCV on the branches, and the tree builder's skew
+  limit is unchanged.
+* Hold at FF. The period does not enter, and the flow's hold repair at FF runs
+  as at the other levels. The cases to watch are the direct scan hops and the
+  AXI write data inputs, whose capture flops sit on a tree of different cells.
+* Not chosen. Useful skew would spend the project's 43.5 ps bound on clock
+  skew and the 30 ps window of the port registers. A change to the RTL
+  (a retimed FMA or reciprocal stage) would move registers that the locked
+  testbench and the equivalence check follow. Neither is needed while the
+  layout meets the period.
+
+Power grows with the clock (the dynamic part by 4.3%), and the SLVT share and
+clock-tree leakage add a little. Drop follows the current, about 1.6% in
+release 1.2 against the 3% limit. The macros' estimate for the grid is
+5.25 mW each.
