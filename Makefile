@@ -180,18 +180,20 @@ check-sources: $(SOURCES_PNR_DIR)/1_pdn.odb
 # Whole sign-off from the sources, then the project's own checks on the final layout
 # SIGNOFF_FLAGS takes --record for a run that goes into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: pnr check-sources $(if $(ECO_BASE),check-eco-frozen)
+# The speed grade's [frozen] start is release 1.2's layout, which also gave its pin table.
+signoff: pnr check-sources $(if $(ECO_BASE),check-eco-frozen) $(if $(SPEED_GRADE),check-pin-table)
 	signoff run signoff/$(CONFIG).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CONFIG)
 	$(MAKE) --no-print-directory check-floorplan check-route scan-shift reset-sim clock-report scan-enable-report worst-paths power-corners \
 	  $(if $(PATCH_LEVEL),register-reset-sim)
 	$(MAKE) --no-print-directory check-cells NETLIST=$(PNR_DIR)/final.v
 
-# Every level, the ECO included, one whole sign-off at a time, since each takes most of the memory
+# Every level, the ECO and the speed grade included, one whole sign-off at a time, since each takes most of the memory
 .PHONY: signoff-levels
 signoff-levels:
 	$(MAKE) --no-print-directory LEVEL=dunnock_pwl signoff
 	$(MAKE) --no-print-directory LEVEL=dunnock_pwl4 signoff
 	$(MAKE) --no-print-directory LEVEL=dunnock_pwl4_eco1 signoff
+	$(MAKE) --no-print-directory LEVEL=dunnock_pwl4_f1200 signoff
 
 # Clock insertion delay and skew of the routed block, at each corner in a session of its own
 .PHONY: clock-report clock-report-bad

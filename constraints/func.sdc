@@ -108,7 +108,9 @@ set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[16]}]
 # Resets
 # rst_n and aresetn are asynchronous at the pin and each enters a two-flop synchronizer.
 # The input delay only places each on its own clock. The path to the first stage is
-# bounded by one period of that clock, input delay included and clock latency left out.
+# bounded by one period of that clock, input delay included. The input delay counts from
+# the reference register's late clock arrival, and only the capture latency is left out,
+# so the tree's insertion delay comes off the path's half period.
 set_input_delay {*}$core_edge -max $clk_half [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$axi_edge -max $clk_period [get_ports aresetn]

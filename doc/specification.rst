@@ -1647,15 +1647,18 @@ anew with the derivative's flow. Two things differ from the derivative's
 layout. The floorplan places the pins from a table of release 1.2's pin places
 (``flow/pins_dunnock_pwl4.tcl``, generated from its final DEF by
 ``make pin-table``) instead of placing them itself, and the placement stage
-keeps them there. The grade's own layout settings are in
-``flow/grade_f1200.tcl``.
+keeps them there. The placement stage also holds the port buffers from
+``buffer_ports`` on, because with the copied pins the timing-driven placer's
+repair took most input port buffers off (design review G2). The grade's own
+layout settings are in ``flow/grade_f1200.tcl``.
 
 Release 1.2 at 833.333 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Timed at the grade's clocks with the sign-off's parasitics (run record
 grade-1, study), release 1.2's routed layout misses setup at SS by 10.3 ps on
-39 endpoints, all in the solver's arithmetic. Hold at FF does not depend on the
+39 endpoints by the worst-path lists (the sign-off counts 35), all in the
+solver's arithmetic. Hold at FF does not depend on the
 period and stays at +7.4 ps. By the classes of run record paths-1:
 
 .. list-table::
@@ -1705,20 +1708,26 @@ The causes and the fixes chosen, class by class:
   layout repaired them to 869.565 ps only. Synthesis and repair at the new
   period size and swap these cones for the shorter clock. Repair may use SLVT
   cells within the 32% share. A swap on a path's cells costs leakage and
-  nothing in hold, since the hold ends of these cones have over 17 ps. A swap of
-  the flops themselves is not used, because a faster QN shortens the scan hops
-  that leave them (run record paths-1).
-* ``rst_n`` to the core synchronizer. The budget counts from the mean ``clk``
-  arrival at the registers. With half a period as input delay and one period as
-  bound, the mean insertion delay, the path and the flop's setup must fit in
-  half a period, 416.7 ps. Release 1.2's tree has about 370 ps at SS, and the
-  grade's first layout came out 30 ps later than that and missed. The fix is a
-  shorter tree: SLVT buffers in the ``clk`` and ``aclk`` register trees in
-  place of LVT take about an eighth off the insertion delay. That also takes
-  the same share off the derated uncommon branches of every path. It adds
-  about 3,000 SLVT cells (some 2.4 points of the share) and the buffers'
-  leakage. Hold sees less OCV on the branches, and the tree builder's skew
-  limit is unchanged.
+  nothing in hold, since the hold ends of these cones have over 17 ps. Repair
+  may also swap the flops, and a faster QN shortens the scan hops that leave
+  them (run record paths-1). The grade's layouts have between 600 and 800 SLVT
+  scan flops, and the hops that leave them keep at least +13.8 ps of hold at FF
+  (design review G3).
+* ``rst_n`` to the core synchronizer. The input delay of half a period counts
+  from the late clock arrival of the reference register that
+  ``at_mean_arrival`` picks, and the one-period bound leaves out only the
+  capture latency. The reference register's insertion delay, the path and the
+  flop's setup must therefore fit in half a period, 416.7 ps. In release 1.2
+  at 833.333 ps that arrival is 363.4 ps at SS and the path has +16.0 ps. The
+  grade's first layout came out with a tree 29 ps later and missed by
+  23.7 ps. The fix is a shorter tree: SLVT buffers in the ``clk`` and ``aclk``
+  register trees in place of LVT take about an eighth off the insertion delay.
+  That also takes the same share off the derated uncommon branches of every
+  path. It adds about 2,900 SLVT cells (some 2.3 points of the share) and
+  raises the tree's leakage from about 0.2 to 0.8 mW. Hold sees less OCV on the
+  branches, and the tree builder's skew limit is unchanged. The released
+  levels keep this reset constraint as it is, because a change would move
+  their layouts (design review G1).
 * Hold at FF. The period does not enter, and the flow's hold repair at FF runs
   as at the other levels. The cases to watch are the direct scan hops and the
   AXI write data inputs, whose capture flops sit on a tree of different cells.
