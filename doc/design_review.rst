@@ -17,7 +17,15 @@ change and the ECO plan, and E1 to E9 are its findings. The cases that gave no
 finding were a counter increment beside ``CLEAR_COUNTERS``, a core reset
 between s + 1137 and s + 1141, a read of 0x020 at the edge it changes, four
 lanes at one edge near saturation, and results that are STALE, ERROR or
-dropped.
+dropped. The plan of the 1.2 GHz speed grade (specification, 1.2 GHz speed
+grade) was reviewed from the block requirements, the grade's locked limits and
+the plan, with release 1.2's layout timed at 833.333 ps and the grade's first
+layouts as data, and G1 to G4 are its findings. The cases that gave no finding
+were hold at FF on the direct scan hops and the AXI inputs, the ``clk``/``aclk``
+crossings at 600 MHz, the macro paths at the shorter period, the drop with more
+SLVT at the faster clock, the port budgets (east outputs at +136.5 ps against
+their 390 ps), the pin copy and the grid, the SLVT share and the latency in
+cycles.
 
 The last column names the tests and runs that cover each finding. The
 testbench runs are those of the top-level testbench (``make bench``, one run
@@ -395,3 +403,40 @@ each), and the unit testbenches are in ``tests/unit``.
        read of 0x020 answers OKAY only at release 1.2.
      - Run ``axi_errors`` at the release levels (SLVERR at 0x020) and
        ``not_converged`` at the ECO level.
+   * - G1
+     - Reset bound. The constraints said that the ``rst_n`` path is bounded by
+       one period with the clock latency left out, but the input delay counts
+       from the reference register's late clock arrival and only the capture
+       latency is left out. In release 1.2 at 833.333 ps the arrival is
+       363.4 ps at SS, which leaves 53.3 ps for path and setup (+16.0 ps). The
+       grade's first layout, with a tree 29 ps later, missed by 23.7 ps, and the
+       SLVT tree of the plan was chosen for this bound.
+     - high
+     - The comment and the plan say what the bound times. The constraint stays
+       as it is at every level, since a change would move the released
+       layouts, and the SLVT tree stays for the margin it gives.
+     - Runs grade-1 rounds 1 to 4 (``rst_n`` at -23.7, +57.1 and in the final
+       layout), sign-off slack and sdc at the grade.
+   * - G2
+     - Port buffers. With release 1.2's pins copied, the timing-driven
+       placer's repair took input port buffers off (270 to 67 cells named
+       ``input*``), and sign-off's ``port_buffers`` failed on 29 ports, among
+       them ``aresetn`` and ``axi_awaddr[4]``.
+     - high
+     - The grade holds its port buffers from ``buffer_ports`` on, except that
+       of ``scan_en``, which the scan enable tree replaces.
+     - Run grade-1 rounds 3 and 4, sign-off electrical at the grade.
+   * - G3
+     - Flop swaps. The plan said that the flops are not swapped, but repair
+       swaps them: 664 SLVT scan flops in one layout, and 135 of the hops under
+       20 ps of hold at FF start at one (worst +13.8 ps).
+     - low
+     - The plan says that repair may swap flops, and gives the hold of the hops
+       that leave them.
+     - Worst-path hold lists of run grade-1 at FF.
+   * - G4
+     - Records. The plan cited a run record that was not written, and gave 39
+       endpoints below 0 where the sign-off counts 35.
+     - low
+     - runs/grade-1.rst holds the study, and the plan says which count is whose.
+     - runs/grade-1.rst.

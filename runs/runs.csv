@@ -59,3 +59,8 @@ signoff-21,2026-12-24,whole sign-off,4,126055,25.9,0.0,7.4,0,0,42440,"dunnock_pw
 release-6,2026-12-24,release bars,4,126427,25.9,0.0,7.4,0,0,42477,"signoff run --release on the signoff-19 build of 2b6e7b7, 64 min: SIGNOFF PASS, 30 passed, lock, goals and record included"
 handoff-7,2026-12-24,hand-off views,4,126427,,,,0,0,,"make LEVEL=dunnock_pwl4_eco1 handoff on the signoff-19 build, clone at f29ce16, 509 s: every check passed, 678 of 678 pins reached at the top, LEF as the derivative's, Liberty moved by up to 14.5 ps at SS"
 ci-8,2026-12-24,CI,"3, 4 and ECO",,,,,,,,".ci/run on a fresh clone of 6f18ed8 with an empty HOME, beside handoff-7 and the end of release-6 and signoff-21: 78 of 78 steps passed in 1,598 s, the ECO flow through detailed routing included (e-layout 228 s)"
+grade-1-study,2026-12-24,study,4,126427,-10.3,-94.5,7.4,,,,"release 1.2's routed DEF timed at 833.333 ps (sign-off --only slack,electrical): 35 endpoints miss by sign-off's count, 39 by the worst-path lists (8 FMA, 31 reciprocal); hold unchanged"
+grade-1-r1,2026-12-24,layout,4,124843,-23.7,-23.7,10.9,,0,,"patched RTL synthesized and laid out at 833.333 ps with the derivative's flow: arithmetic met (+25.2 ps), rst_n missed through a tree 29 ps later than release 1.2's; pins not release 1.2's"
+grade-1-r2,2026-12-24,layout,4,122849,31.2,0.0,12.1,,0,,"pins copied from release 1.2 and SLVT register trees: insertion estimate 415.2 to 323.0 ps, rst_n +58.0 ps; sign-off port_buffers failed on 29 ports"
+grade-1-r3,2026-12-24,layout,4,121019,19.8,0.0,8.0,,0,,"port buffers held through placement: port_buffers failed on west_valid alone"
+grade-1-r4,2026-12-24,layout,4,121093,18.3,0.0,8.3,,0,,"port buffers held from placement on: slack and electrical pass, SLVT 9.4%; the release flow"
