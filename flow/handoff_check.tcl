@@ -67,12 +67,18 @@ link_design ${design}_wrapper
 # Clocks, loads and derates of the view SDC
 # The die applies its own design-wide derates, and the model's arcs already carry the
 # block's, so the model cell is set back to 1.0 as the die must do.
+# The level's clock periods come first, from the SDC's own table.
 set channel [open $view_sdc]
+set command ""
 foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*(create_clock|set_clock_uncertainty|set_load|set_timing_derate)\s} $line]
-      && ![string match *get_lib_cells* $line]} {
-    eval $line
+  append command $line \n
+  if {![info complete $command]} continue
+  if {[regexp {^\s*if \{\[info exists ::env\(SPEED_GRADE\)\]} $command]
+      || ([regexp {^\s*(create_clock|set_clock_uncertainty|set_load|set_timing_derate)\s} $command]
+          && ![string match *get_lib_cells* $command])} {
+    eval $command
   }
+  set command ""
 }
 close $channel
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$design]
