@@ -9,7 +9,13 @@ HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_PESSIMISM_PS ?= 10
 VIEW_SDC := $(HANDOFF_WORK)/view.sdc
 HANDOFF_MODES := func shift
+
 HANDOFF_CORNERS := slow fast
+
+# The level whose place a level takes, for the comparison of the views: the ECO level's
+# start level, and for the speed grade the ECO level
+HANDOFF_BASE_LEVEL := $(if $(ECO_BASE),$(ECO_BASE_LEVEL),$(if $(SPEED_GRADE),dunnock_pwl4_eco1))
+HANDOFF_BASE_DIR := build/$(HANDOFF_BASE_LEVEL)/handoff
 
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds cell_list.tcl approved.txt)
@@ -282,11 +288,9 @@ handoff-top-bad: $(HANDOFF_DIR)/$(TOP).lef
 	@grep -E '^FAIL top: ' $(HANDOFF_TOP)/bad/top.log | head -2; grep -E '^top: [0-9]+ of' $(HANDOFF_TOP)/bad/top.log
 	@echo "handoff-top-bad: the abstract with covered pins fails, as it must"
 
-# The LEF and Liberty of a level that takes another's place, against that level's: the ECO
-# level against its start level, and the speed grade against the ECO level
+# The LEF and Liberty of a level that takes another's place, against that level's
+# (HANDOFF_BASE_LEVEL, set above)
 # The LEF must not change. Liberty arcs that moved by more than half a picosecond are listed.
-HANDOFF_BASE_LEVEL := $(if $(ECO_BASE),$(ECO_BASE_LEVEL),$(if $(SPEED_GRADE),dunnock_pwl4_eco1))
-HANDOFF_BASE_DIR := build/$(HANDOFF_BASE_LEVEL)/handoff
 
 handoff-compare: $(HANDOFF_VIEWS)
 	@test -n "$(HANDOFF_BASE_LEVEL)" || { echo "handoff-compare: $(LEVEL) takes no other level's place"; exit 1; }
