@@ -9,7 +9,6 @@ HANDOFF_TOLERANCE_PS ?= 2
 HANDOFF_PESSIMISM_PS ?= 10
 VIEW_SDC := $(HANDOFF_WORK)/view.sdc
 HANDOFF_MODES := func shift
-
 HANDOFF_CORNERS := slow fast
 
 # The level whose place a level takes, for the comparison of the views: the ECO level's
