@@ -730,3 +730,135 @@ Clocks
 
 The worst register pair between the two clocks differs by 6.7 ps at SS and 6.3 ps at FF,
 within the 30 ps allowance (make clock-report, signoff-19).
+
+Release 1.3
+-----------
+
+A die whose network tiles run at 1.2 GHz takes the speed grade ``dunnock_pwl4_f1200``
+(specification, 1.2 GHz speed grade) in the place of ``dunnock_pwl4_eco1``. Its function,
+registers and module name ``dunnock_pwl4`` are release 1.2's, and its outline, pins, pin
+order and M8/M9 grid are release 1.2's too, so the die's floorplan stands and only the
+timing views change. ``make LEVEL=dunnock_pwl4_f1200 handoff`` writes its views into
+``build/dunnock_pwl4_f1200/handoff/`` with the checks above, and compares its LEF and
+Liberty with release 1.2's (run handoff-8). A die at 1.15 GHz keeps release 1.2.
+
+What changes for the die
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Clocks.** ``clk`` at 1.2 GHz (833.333 ps) and ``aclk`` at 600 MHz (1,666.667 ps),
+  ``aclk`` still rising with every other ``clk`` rise. The uncertainties, the 30 ps
+  allowed between the two clock pins and the port budgets in picoseconds are as before.
+* **Step.** The 1 us step is 1,200 core cycles. The results still leave 1,150 cycles after
+  the strobe (958 ns), so the network tile has 50 more cycles of the step for its own
+  solution.
+* **Standalone SDCs.** The four SDCs are written at 833.333 ps and 1,666.667 ps. Their
+  scan and ``rst_n`` budgets are half a core period (416.667 ps) and those of
+  ``scan_in[16]``, ``scan_out[16]`` and ``aresetn`` half an AXI period, and each port
+  delay holds the grade's own clock arrivals.
+* **LEF.** Identical to release 1.2's line for line, its header comment aside.
+* **Views to replace.** The GDS, both Liberty models, both SPEF files, the netlist and
+  the four SDCs. The cell-list script and its list are unchanged.
+* **Scan.** The chains are stitched anew. The 16 ``clk`` chains hold 1,580 or 1,581
+  flops and the ``aclk`` chain 173, so a pattern loads in 1,581 shift cycles (15.8 us at
+  100 MHz), against 1,615 in release 1.2.
+* **Firmware.** ``ID`` reads 0x50574C04 as in release 1.2, since the function is the
+  same, so firmware can't tell the grade from release 1.2 by its registers.
+
+Port timing that moved
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a new layout, so every port's path changed. The table gives, by port
+group, how the block's own part of each path moved against release 1.2, from the flat
+timing of each level's hand-off check with no external delay. For inputs and outputs it
+is the path from the clock to the pin or from the pin to the register (positive: longer),
+and the hold column is the change of the hold slack with no external delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Ports
+     - Path at SS (ps)
+     - Hold at SS (ps)
+     - Path at FF (ps)
+     - Hold at FF (ps)
+   * - ``east_data``
+     - -96.6 to +49.6
+     - -75.4 to +52.5
+     - -23.0 to +57.5
+     - -21.5 to +54.8
+   * - ``east_valid``
+     - -22.0
+     - +19.7
+     - -1.2
+     - +24.0
+   * - ``east_ready``
+     - -2.0
+     - +42.7
+     - +0.8
+     - +12.5
+   * - ``west_data``
+     - -173.4 to +141.4
+     - -139.1 to +115.3
+     - -73.7 to +62.1
+     - -59.4 to +56.5
+   * - ``west_valid``, ``west_strobe``
+     - +38.0, +28.3
+     - +21.4, +57.0
+     - +23.2, -4.2
+     - +11.8, +18.5
+   * - ``west_ready``
+     - -29.6
+     - -42.6
+     - +17.7
+     - +10.7
+   * - AXI inputs
+     - -58.9 to +196.4
+     - -50.6 to +171.9
+     - -24.4 to +92.6
+     - -21.4 to +85.7
+   * - AXI outputs
+     - -65.7 to +26.3
+     - -88.6 to +43.7
+     - -11.1 to +26.6
+     - -23.3 to +30.2
+   * - ``rst_n``, ``aresetn``
+     - +30.7, +8.6
+     - not timed
+     - +4.7, +1.4
+     - not timed
+
+Sign-off timed the grade's port budgets on its own layout and passed them (run
+signoff-22). The Liberty tables moved on every pin, by up to 397 ps in the output
+transition tables of ``east_data`` at the largest loads of their grid at SS. The grade
+keeps ``BUFx3_ASAP7_75t_SL`` port buffers, where release 1.2's repair had sized many
+down to ``BUFx2``, so its outputs switch faster at large loads. A die that was timed with
+release 1.2's views must be timed again with the grade's.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock pins reached
+     - SS insertion (ps)
+     - FF insertion (ps)
+     - Skew SS / FF (ps)
+   * - ``clk``, 25,284 registers
+     - 328.3 to 351.4
+     - 208.5 to 225.4
+     - 23.1 / 16.9
+   * - ``aclk``, 175 registers
+     - 352.8 to 355.9
+     - 212.4 to 217.2
+     - 3.1 / 4.7
+   * - ``clk``, 32 table macros
+     - 277.9 to 291.9
+     - 174.1 to 184.2
+     - 14.0 / 10.1
+
+The register trees are built of SLVT buffers, so the insertion delay is shorter than
+release 1.2's. The worst register pair between the two clocks differs by 21.2 ps at SS and
+8.1 ps at FF, within the 30 ps allowance (make clock-report, signoff-22).

@@ -53,3 +53,21 @@ dunnock_pwl4_eco1,setup_slack_ns,0.025905
 dunnock_pwl4_eco1,synth_cells,102025
 dunnock_pwl4_eco1,timed_endpoints,107684
 dunnock_pwl4_eco1,wire_length_um,1.13365e+06
+dunnock_pwl4_f1200,bench_latency_max,1150
+dunnock_pwl4_f1200,bench_latency_min,1150
+dunnock_pwl4_f1200,bench_power_from_ns,13621
+dunnock_pwl4_f1200,bench_power_to_ns,48151
+dunnock_pwl4_f1200,bench_step_cycles,1150
+dunnock_pwl4_f1200,cell_area_um2,19579.6
+dunnock_pwl4_f1200,core_area_um2,61241.6
+dunnock_pwl4_f1200,die_area_um2,62337.7
+dunnock_pwl4_f1200,excepted_endpoints,8
+dunnock_pwl4_f1200,exceptions,7
+dunnock_pwl4_f1200,hold_slack_ns,0.008279
+dunnock_pwl4_f1200,max_delays_ns,12.5
+dunnock_pwl4_f1200,period_ns,0.833333
+dunnock_pwl4_f1200,power_mw,308.975
+dunnock_pwl4_f1200,setup_slack_ns,0.018347
+dunnock_pwl4_f1200,synth_cells,101592
+dunnock_pwl4_f1200,timed_endpoints,107684
+dunnock_pwl4_f1200,wire_length_um,1.1314e+06
