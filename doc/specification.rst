@@ -1710,9 +1710,9 @@ The causes and the fixes chosen, class by class:
   cells within the 32% share. A swap on a path's cells costs leakage and
   nothing in hold, since the hold ends of these cones have over 17 ps. Repair
   may also swap the flops, and a faster QN shortens the scan hops that leave
-  them (run record paths-1). The grade's layouts have between 600 and 800 SLVT
-  scan flops, and the hops that leave them keep at least +13.8 ps of hold at FF
-  (design review G3).
+  them (run record paths-1). The grade's layout has 723 SLVT scan flops, and
+  the 167 hops under 20 ps that leave them keep at least +13.7 ps of hold at FF
+  (run signoff-22, design review G3).
 * ``rst_n`` to the core synchronizer. The input delay of half a period counts
   from the late clock arrival of the reference register that
   ``at_mean_arrival`` picks, and the one-period bound leaves out only the
