@@ -139,8 +139,9 @@ derivative_implementation_group() {
 # routing. Its function is the ECO level's, whose bench, coverage and mutants run above; make
 # signoff runs the grade's own.
 grade_group() {
-  step g-design       signoff run signoff/dunnock_pwl4_f1200.toml -j 4 --only lock,design --out build/ci/signoff-design-grade
+  # Synthesis makes the patched copies that the design description names.
   step g-synthesis    make LEVEL=dunnock_pwl4_f1200 synth
+  step g-design       signoff run signoff/dunnock_pwl4_f1200.toml -j 4 --only lock,design --out build/ci/signoff-design-grade
   step g-cells        make LEVEL=dunnock_pwl4_f1200 check-cells
   step g-layout       make LEVEL=dunnock_pwl4_f1200 pnr
   step g-floorplan    make LEVEL=dunnock_pwl4_f1200 check-floorplan
