@@ -1,6 +1,96 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz speed grade ``dunnock_pwl4_f1200``: the function of release 1.2
+synthesized and laid out anew with ``clk`` at 833.333 ps and ``aclk`` at 1,666.667 ps, on
+release 1.2's outline, pins, pin order and M8/M9 grid, so that it takes release 1.2's place
+on a die whose network tiles run at 1.2 GHz (specification, 1.2 GHz speed grade). A die at
+1.15 GHz keeps release 1.2. The grade was signed off from one clean checkout of commit
+db368bc with an empty build folder and the locked limits in reach, with ``make
+LEVEL=dunnock_pwl4_f1200 signoff SIGNOFF_FLAGS=--record`` (signoff-22). It then passed the
+release bars with ``signoff run signoff/dunnock_pwl4_f1200.toml --release`` on the same build
+(release-7), and ``make LEVEL=dunnock_pwl4_f1200 handoff`` wrote and checked its views in the
+same clone (handoff-8), moved to commit b3d964c. That commit differs from db368bc only in the
+hand-off rules (the model check reads the periods from the constraints' table, and the
+comparison with the replaced level runs again) and in documents. runs/signoff-22.rst gives the
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - ``dunnock_pwl4_f1200``
+     - ``dunnock_pwl4_eco1``
+     - ``dunnock_pwl`` and ``dunnock_pwl4``
+   * - Release
+     - 1.3
+     - 1.2, unchanged
+     - 1.1, unchanged
+   * - Layout
+     - new (final DEF sha256 5da6960e...), with release 1.2's pins and grid
+     - release 1.2's, rebuilt byte for byte in the release clone (c3b597a3...)
+     - release 1.1's, both rebuilt byte for byte in the release clone (381d982c... and 7a74c0b3...)
+   * - Sign-off
+     - SIGNOFF PASS, 29 passed, frozen table and 4 of 4 goals met (signoff-22, 87 minutes
+       for the whole make)
+     - not run again on db368bc (signoff-19 on 2b6e7b7)
+     - not run again on db368bc (signoff-20 and -21 on 2b6e7b7)
+   * - Release bars
+     - SIGNOFF PASS under ``--release``, 30 passed, lock, goals and record included
+       (release-7, 63 minutes)
+     - not run again (release-6)
+     - not run again
+   * - Hand-off views
+     - written and checked by ``make LEVEL=dunnock_pwl4_f1200 handoff``, OpenSTA comparison
+       included, 678 of 678 pins reached at the top, LEF identical to release 1.2's but for
+       its header, Liberty moved on every pin (handoff-8, 1,378 s)
+     - not written again (handoff-7)
+     - not written again (handoff-6)
+
+What changed
+~~~~~~~~~~~~
+
+- The level ``dunnock_pwl4_f1200``: its locked limits, its design description, its sign-off
+  configuration with a [frozen] table against release 1.2's layout, and its settings in
+  ``flow/grade_f1200.tcl``: SLVT buffers in the register trees, release 1.2's pins from a
+  generated table (``make pin-table``, ``make check-pin-table``), and port buffers held from
+  placement on.
+- One constraints file for every level, which takes the clock periods from
+  ``SPEED_GRADE``. The released levels read the values they had, and their layouts
+  rebuilt byte for byte.
+- The ECO's patched sources are made by ``flow/source.mk`` for both the ECO level and the
+  grade. The hand-off compares the grade's LEF and Liberty with release 1.2's. The hand-off
+  model check reads the periods from the constraints' table, and the comparison with the
+  replaced level runs again at the ECO level, where a reordered rule had dropped it.
+- The plan and its review (G1 to G4 in doc/design_review.rst), and the run record of the
+  four layout rounds (runs/grade-1.rst).
+- CI runs the grade's lock and design checks and its flow through detailed routing, and
+  checks the pin table against the ECO layout.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- **Released levels.** ``dunnock_pwl``, ``dunnock_pwl4`` and ``dunnock_pwl4_eco1`` were not
+  signed off again on release 1.3's checkout. The release clone rebuilt their three final
+  DEFs byte for byte, but the whole sign-offs are still to be run.
+- **Margins.** Setup +18.3 ps at SS and hold +8.3 ps at FF. The worst hold end is an AXI
+  address input behind a held port buffer.
+- **Reset bound.** ``rst_n`` is bounded by half a period less the reference register's
+  insertion delay (design review G1), which leaves the grade +18.6 ps. The constraint
+  stays as it is, because a change would move the released layouts.
+- **Views.** The grade's Liberty differs from release 1.2's on every port, so a die must
+  time the block again with its views (doc/integration.rst, Release 1.3).
+- **CI.** Run ci-9 (b3d964c, beside the hand-off) took 1,652 s and passed 87 of 88 steps.
+  The grade's design check ran before its patched copies existed; the steps are reordered
+  since and the check passed on the same clone, but CI has not run whole on the reordered
+  script here, and its time on an idle machine was not measured.
+- **SRAM model**, **east order**, **power at SS and FF**, **SDCs in the router's timer** and
+  the surviving mutants ``pwl_lu_solver.sv:366`` and ``:477``, as for release 1.2.
+
 Release 1.2
 -----------
 

@@ -64,3 +64,7 @@ grade-1-r1,2026-12-24,layout,4,124843,-23.7,-23.7,10.9,,0,,"patched RTL synthesi
 grade-1-r2,2026-12-24,layout,4,122849,31.2,0.0,12.1,,0,,"pins copied from release 1.2 and SLVT register trees: insertion estimate 415.2 to 323.0 ps, rst_n +58.0 ps; sign-off port_buffers failed on 29 ports"
 grade-1-r3,2026-12-24,layout,4,121019,19.8,0.0,8.0,,0,,"port buffers held through placement: port_buffers failed on west_valid alone"
 grade-1-r4,2026-12-24,layout,4,121093,18.3,0.0,8.3,,0,,"port buffers held from placement on: slack and electrical pass, SLVT 9.4%; the release flow"
+signoff-22,2026-12-24,whole sign-off,4,121093,18.3,0.0,8.3,0,0,42051,"dunnock_pwl4_f1200 from a fresh clone of db368bc, 87 min for the whole make with release 1.2's layouts rebuilt byte for byte: SIGNOFF PASS, 29 passed, lock compared, frozen table and goals met; DEF as round 4's; project checks pass"
+release-7,2026-12-25,release bars,4,121093,18.3,0.0,8.3,0,0,42051,"signoff run --release on the signoff-22 build of db368bc, 63 min: SIGNOFF PASS, 30 passed, lock, goals and record included"
+handoff-8,2026-12-25,hand-off views,4,121093,,,,0,0,,"make LEVEL=dunnock_pwl4_f1200 handoff on the signoff-22 build, clone at b3d964c, 1,378 s: every check passed, 678 of 678 pins reached at the top, LEF as release 1.2's but for its header, Liberty moved on every timed pin"
+ci-9,2026-12-25,CI,"3, 4, ECO and grade",,,,,,,,".ci/run on a fresh clone of b3d964c with an empty HOME, beside handoff-8: 87 of 88 steps passed in 1,652 s (g-layout 733 s); g-design ran before the grade's patched copies existed, reordered since"

@@ -23,6 +23,26 @@ is byte for byte that of round 4 in the working tree.
      - SIGNOFF PASS, 29 passed, lock compared, frozen table and 4 of 4 goals met; the last
        item at 3,710 s, 87 minutes for the whole ``make signoff`` with the derivative's
        and the ECO's layouts and the project's checks
+   * - handoff-8
+     - ``dunnock_pwl4_f1200``
+     - b3d964c
+     - ``make LEVEL=dunnock_pwl4_f1200 handoff`` in the same clone and build: every view
+       written and checked, OpenSTA SDC comparison within 0.05 ps on every port, 678 of 678
+       pins reached at the top, LEF identical to release 1.2's but for its header, Liberty
+       moved on all 610 timed pins (doc/integration.rst, Release 1.3); 1,378 s, which
+       includes writing release 1.2's and release 1.1's views for the comparisons
+   * - release-7
+     - ``dunnock_pwl4_f1200``
+     - db368bc
+     - ``signoff run signoff/dunnock_pwl4_f1200.toml --release -j 4`` on the signoff-22
+       build: SIGNOFF PASS, 30 passed with lock, goals and record, 3,794 s (63 minutes)
+
+The clone was moved to b3d964c for the hand-off only. It differs from db368bc in the
+hand-off rules and in documents: the model check read the clock period from a variable that
+its line-by-line read of the constraints had not set, and the comparison with the replaced
+level had been dropped by a reordered rule. Both were found by a hand-off in the working
+tree. The three-lane layout was also rebuilt in the same clone (``make pnr``), and its DEF is
+release 1.1's byte for byte (7a74c0b3...).
 
 The last lines of signoff-22::
 
@@ -30,6 +50,12 @@ The last lines of signoff-22::
     PASS  goals        4 of 4 items passed, 0 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS dunnock_pwl4_f1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and of release-7::
+
+    PASS  mutants      2 of 2 items passed, 3779 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dunnock_pwl4_f1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures
 -------
