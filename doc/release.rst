@@ -84,10 +84,8 @@ What stays open
   stays as it is, because a change would move the released layouts.
 - **Views.** The grade's Liberty differs from release 1.2's on every port, so a die must
   time the block again with its views (doc/integration.rst, Release 1.3).
-- **CI.** Run ci-9 (b3d964c, beside the hand-off) took 1,652 s and passed 87 of 88 steps.
-  The grade's design check ran before its patched copies existed; the steps are reordered
-  since and the check passed on the same clone, but CI has not run whole on the reordered
-  script here, and its time on an idle machine was not measured.
+- **CI margin.** Run ci-10 (a0d76dc, nothing else running) passed 88 of 88 steps in
+  1,594 s, 206 s inside the 30-minute aim, with the grade's layout in it.
 - **SRAM model**, **east order**, **power at SS and FF**, **SDCs in the router's timer** and
   the surviving mutants ``pwl_lu_solver.sv:366`` and ``:477``, as for release 1.2.
 

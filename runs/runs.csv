@@ -68,3 +68,4 @@ signoff-22,2026-12-24,whole sign-off,4,121093,18.3,0.0,8.3,0,0,42051,"dunnock_pw
 release-7,2026-12-25,release bars,4,121093,18.3,0.0,8.3,0,0,42051,"signoff run --release on the signoff-22 build of db368bc, 63 min: SIGNOFF PASS, 30 passed, lock, goals and record included"
 handoff-8,2026-12-25,hand-off views,4,121093,,,,0,0,,"make LEVEL=dunnock_pwl4_f1200 handoff on the signoff-22 build, clone at b3d964c, 1,378 s: every check passed, 678 of 678 pins reached at the top, LEF as release 1.2's but for its header, Liberty moved on every timed pin"
 ci-9,2026-12-25,CI,"3, 4, ECO and grade",,,,,,,,".ci/run on a fresh clone of b3d964c with an empty HOME, beside handoff-8: 87 of 88 steps passed in 1,652 s (g-layout 733 s); g-design ran before the grade's patched copies existed, reordered since"
+ci-10,2026-12-25,CI,"3, 4, ECO and grade",,,,,,,,".ci/run on a fresh clone of a0d76dc with an empty HOME and nothing else running: 88 of 88 steps passed in 1,594 s, the grade's flow through detailed routing included"

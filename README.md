@@ -108,10 +108,9 @@ Open points:
 - The grade's views differ from release 1.2's on every port (doc/integration.rst, Release 1.3),
   so a die moving to 1.2 GHz must time the block again.
 - CI now runs the grade's lock and design checks and its flow through detailed routing beside
-  the other groups. Run ci-9 on b3d964c, beside the grade's hand-off, took 1,652 s (the grade's
-  layout 733 s) and passed 87 of 88 steps: the grade's design check ran before the patched copies
-  existed. The steps are reordered since, and that check passed on the same clone, but CI has not
-  run whole on the reordered script here. Its time on an idle machine was not measured.
+  the other groups. Run ci-10 on a0d76dc, with nothing else running, passed 88 of 88 steps in
+  1,594 s, within the 30-minute aim. Run ci-9 before it had failed the grade's design check,
+  which ran before the patched copies existed; the steps are reordered since.
 
 - The SRAM model is abstract and typical only, so the macro paths, the power and the drop are
   estimates, and every level must be signed off again with a real memory's views.
