@@ -34,8 +34,8 @@ over the whole outline, and M8 and M9 carry its supply grid across the whole
 area, so every layer is in use everywhere. The LEF obstructs M1 to M9 over the
 outline, each layer less its own pins. The die reaches the signal pins on M4
 (west and east edges) and M5 (north and south edges) from outside the outline,
-and joins ``VDD`` and ``VSS`` only on the M9 straps, under the bumps given in
-the Power section.
+and joins ``VDD`` and ``VSS`` only on the M9 straps, under the bumps given for
+each level in its Power section.
 
 Pin access
 ----------
@@ -419,8 +419,9 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9 straps
 (1.5 um wide, a pair every 5 um). The die feeds each rail from bumps on a 40 um
 pitch over the block, and the block's sign-off feed points are the M9 straps
-under those bumps. The layout flow assumes 16 um bumps centred as below, from
-the lower-left corner of the outline, with i from 0 to 6 and j from 0 to 3.
+under those bumps. For ``dunnock_pwl`` the layout flow assumes 16 um bumps
+centred as below, from the lower-left corner of the outline, with i from 0 to 6
+and j from 0 to 3.
 The die's bump map must match them, or the block's drop must be analysed again.
 
 .. list-table::
@@ -579,10 +580,29 @@ in 435.4 ps at SS and 231.7 ps at FF, within the 1 ns that the tester is given.
 Power
 ~~~~~
 
-The bumps follow the same 40 um lattice from the lower-left corner as for the
-release, and the sign-off feed points are the M9 straps under them: 437 for
-``VDD`` and 460 for ``VSS`` (``signoff/dunnock_pwl4.sources.toml``). Sign-off
-measured a static drop of 1.41% on ``VDD`` and 1.58% (11.0 mV) on ``VSS``.
+The layout flow assumes 16 um bumps centred as below, from the lower-left
+corner of the 305.802 x 203.850 um outline, with i from 0 to 7 and j from 0 to
+4, 40 bumps a rail (specification, Four-lane derivative, Power grid and feed
+points). The die's bump map must match them, or the block's drop must be
+analysed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 24.58 + 40i
+     - 11.93 + 40j
+   * - ``VSS``
+     - 2.08 + 40i
+     - 31.93 + 40j
+
+The sign-off feed points are the M9 straps under them: 437 for ``VDD`` and 460
+for ``VSS`` (``signoff/dunnock_pwl4.sources.toml``). Sign-off measured a static
+drop of 1.41% on ``VDD`` and 1.58% (11.0 mV) on ``VSS``.
 
 .. list-table::
    :header-rows: 1

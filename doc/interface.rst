@@ -367,9 +367,10 @@ may arrive in either order or together.
 The target performs one access at a time. An access is handed to the core when
 its request is complete (AW and W for a write, AR for a read), no other access
 is running and no response is waiting to be taken. With the target idle, that
-is the ``aclk`` edge after the handshake that completes the request. When a
-complete write and a read are both waiting, the write goes first. Because the
-slots empty at the hand-over, one more write and one more read can be accepted
+is the ``aclk`` edge after the handshake that completes the request. After the
+host takes a response at an ``aclk`` edge, the next access is handed over at the
+following edge at the earliest. When a complete write and a read are both
+waiting, the write goes first. Because the slots empty at the hand-over, one more write and one more read can be accepted
 while an access runs. Response latency is not fixed, but a response is presented within 1,150
 ``clk`` cycles of the hand-over.
 
@@ -468,8 +469,8 @@ are those after a core reset, which is the only reset the registers see.
 ``START_LOAD`` reads 1 while a start-segment load is pending. Writing 1 requests
 a load, and writing 0 has no effect. A core reset sets it. A strobe accepted at
 edge s loads the start segments if ``START_LOAD`` is 1 in step cycle 0, and
-``START_LOAD`` is cleared at edge s + 1. The load copies the ``START_SEGMENT``
-values held in step cycle 0 into all ports of all lanes.
+``START_LOAD`` is cleared at edge s + 1. The load copies ``START_SEGMENT_L``, as
+held in step cycle 0, into the six ports of lane L.
 
 Writing 1 to ``CLEAR_COUNTERS`` clears the event counters, which are the four
 of release 1.0 and ``NOT_CONVERGED_COUNT``. It reads 0 and does not clear
@@ -594,10 +595,11 @@ Where requests meet
      - The read returns the value from before or from after that edge. Response
        latency is not fixed, so the order is free at the AXI port.
    * - AXI access when a core reset begins
-     - An access already handed to the core and still unanswered at B gets
-       SLVERR. A table write among them is made if it reaches its macro by
-       edge b + 4, and lost otherwise, whatever its answer. An access still in
-       the target waits and is performed after the reset. See Core reset.
+     - An access handed to the core whose answer the target has not taken
+       before B gets SLVERR. A table write among them is made if it reaches
+       its macro by edge b + 4, and lost otherwise, whatever its answer. An
+       access still in the target waits and is performed after the reset. See
+       Core reset.
 
 Resets
 ------
@@ -635,9 +637,11 @@ any logic behind them is in reset.
        are cleared.
    * - B, the first ``aclk`` edge from b + 3 on
      - The target samples the tap, and its readies are low after B. An access
-       already handed to the core and not yet answered is answered at B with
-       SLVERR (a read returns 0). An access taken into the target's slots at B
-       or before and not yet handed to the core waits.
+       handed to the core whose answer the target has not taken before B, one
+       answered at B included, is answered at B with SLVERR (a read returns 0).
+       A read answered before B returns the values from before the reset. An
+       access taken into the target's slots at B or before and not yet handed
+       to the core waits.
    * - b + 5
      - The lanes and the register unit take their reset values.
    * - a + 2
@@ -663,8 +667,8 @@ A table write handed to the core at ``aclk`` edge H reaches its macro at
 ``clk`` edge H + 5, or later while the lane reads that macro. The write is made
 if that edge is b + 4 or earlier, and lost if it is later, because the lanes
 take no table access from b + 5 on. Its answer does not tell which, since the
-target answers SLVERR at B if the core has not answered by then. A register
-write or a lower half leaves nothing behind either way, because the reset
+target answers SLVERR at B if it has not taken the core's answer before B. A
+register write or a lower half leaves nothing behind either way, because the reset
 clears the registers and the stage. For example, let the W handshake at
 ``aclk`` edge T complete the upper half of a word while the target is idle and
 the lane does not read that macro. The write is handed over at T + 2 and
@@ -677,8 +681,8 @@ the target through the reset is performed on the reset core and answered
 normally. For example, an upper-half table write that waited answers SLVERR,
 because the reset emptied the stage. A write of which only the address or only
 the data had arrived by B is performed normally once the rest arrives. After
-the reset, ``START_LOAD`` is 1 and ``START_SEGMENT`` is 0, so the first strobe
-loads segment 0 into all ports unless the host has written other start
+the reset, ``START_LOAD`` is 1 and every ``START_SEGMENT_L`` is 0, so the first
+strobe loads segment 0 into all ports unless the host has written other start
 segments before it.
 
 The target acts on the value of the tap at each ``aclk`` edge. When a second

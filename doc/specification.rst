@@ -339,9 +339,8 @@ one bad step does not carry into the next. Here "at the strobe" means after any
 start-segment load that the strobe made.
 
 Segment indices persist from step to step. After a core reset, and whenever the
-host sets ``CONTROL.START_LOAD``, all ports of all lanes take their start
-segment from the ``START_SEGMENT`` registers at the next accepted strobe, before
-the first solve.
+host sets ``CONTROL.START_LOAD``, the ports of lane L take their start segments
+from ``START_SEGMENT_L`` at the next accepted strobe, before the first solve.
 
 Memories and table layouts
 --------------------------
@@ -1629,9 +1628,10 @@ only the timing views change.
 
 The uncertainties, the 30 ps between the clock pins, the port budgets in
 picoseconds (west 305 ps, east 390 ps, AXI 870 ps), the cell list, the 32%
-SLVT share, the drop limit and every latency in cycles are those of the other
-levels. The scan ports and ``rst_n`` take half a core period (416.667 ps) as
-their budget, ``scan_in[16]``, ``scan_out[16]`` and ``aresetn`` half an AXI
+SLVT share, the 3% limit on static IR drop and every latency in cycles are
+those of the other levels. The east port's drop rule is unchanged, so with
+1,200-cycle steps it absorbs 1,188 cycles of backpressure. The scan ports and
+``rst_n`` take half a core period (416.667 ps) as their budget, ``scan_in[16]``, ``scan_out[16]`` and ``aresetn`` half an AXI
 period, and the two resets are bounded by one period of their clock. One
 constraints file serves every level. It takes the periods from
 ``SPEED_GRADE``, which only the grade's make and sign-off configuration set,
